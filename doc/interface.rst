@@ -1,0 +1,555 @@
+caledonia_seg interface
+=======================
+
+caledonia_seg turns SEND and RDMA WRITE work requests into RoCEv2 packets for one
+SmartNIC port. This note gives what is seen at its ports and registers: the formats,
+the handshakes, the order of events where two requests meet on one address or
+resource, and what each reset does. It is written so that a testbench can be built
+from it alone.
+
+Conventions
+-----------
+
+* Every data port is sampled on the rising edge of its clock. A valid/ready transfer
+  takes place in a cycle in which both are high. A source holds valid and its data
+  until the transfer takes place.
+* Byte ``i`` of a 512-bit stream beat is ``tdata[8*i+7:8*i]``. Byte 0 is sent first.
+  ``tkeep`` bit ``i`` marks byte ``i``.
+* Multi-byte fields of a packet are big-endian (network order), except the ICRC.
+* Bit fields of requests and memory entries are given as ``[high:low]`` of the word.
+* ``clk`` is the core clock, 941.176 ps (1.0625 GHz). ``reg_clk`` is 10 ns and ``tck``
+  40 ns. The three are asynchronous to each other.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``req_valid``, ``req_ready``, ``req_data[191:0]``
+     - in, out, in
+     - ``clk``
+     - work requests and gather-entry writes from the send-queue scheduler
+   * - ``rdreq_valid``, ``rdreq_ready``
+     - out, in
+     - ``clk``
+     - host read requests to the host DMA engine
+   * - ``rdreq_addr[63:0]``, ``rdreq_len[12:0]``, ``rdreq_lkey[31:0]``, ``rdreq_last``
+     - out
+     - ``clk``
+     - host address, length in bytes (1 to 4,096), local key, last read of a packet
+   * - ``pld_tvalid``, ``pld_tready``, ``pld_tdata[511:0]``, ``pld_tkeep[63:0]``, ``pld_tlast``
+     - in, out, in, in, in
+     - ``clk``
+     - payload returned by the host DMA engine
+   * - ``pkt_tvalid``, ``pkt_tready``, ``pkt_tdata[511:0]``, ``pkt_tkeep[63:0]``, ``pkt_tlast``
+     - out, in, out, out, out
+     - ``clk``
+     - packets to the MAC transmit pipeline
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     -
+     - register port clock and its reset, active low
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - register request
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - register acknowledge and read data
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - ``tck``
+     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     -
+     - test mode and scan shift enable; both 0 in operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - all
+     - scan chain inputs and outputs
+
+Work requests
+-------------
+
+A request is one 192-bit word on ``req_*``. Its kind is in ``req_data[3:0]``.
+
+.. list-table:: Request kinds
+   :header-rows: 1
+
+   * - kind
+     - request
+   * - 0
+     - SEND
+   * - 1
+     - SEND with immediate
+   * - 2
+     - RDMA WRITE
+   * - 3
+     - RDMA WRITE with immediate
+   * - 8
+     - gather-entry write
+   * - other
+     - taken from the queue and discarded
+
+.. list-table:: Work request (kinds 0 to 3)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - kind
+   * - ``[4]``
+     - solicited event
+   * - ``[7:5]``
+     - reserved, ignored
+   * - ``[15:8]``
+     - queue-pair index (QP context entry)
+   * - ``[23:16]``
+     - first gather entry
+   * - ``[27:24]``
+     - number of gather entries minus one (1 to 16 entries)
+   * - ``[31:28]``
+     - reserved, ignored
+   * - ``[63:32]``
+     - message length in bytes, 0 to 2\ :sup:`31`
+   * - ``[95:64]``
+     - immediate data (kinds 1 and 3)
+   * - ``[127:96]``
+     - R_Key (kinds 2 and 3)
+   * - ``[191:128]``
+     - remote virtual address (kinds 2 and 3)
+
+.. list-table:: Gather-entry write (kind 8)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - 8
+   * - ``[15:4]``
+     - reserved, ignored
+   * - ``[23:16]``
+     - gather entry index
+   * - ``[63:24]``
+     - reserved, ignored
+   * - ``[95:64]``
+     - length in bytes
+   * - ``[127:96]``
+     - L_Key
+   * - ``[191:128]``
+     - host address
+
+Requests are taken in order. A queue of 128 requests stands between ``req_*`` and the
+intake, so ``req_ready`` stays high while the queue has room and the block is out of
+reset.
+
+Configuration memories
+----------------------
+
+Three memories hold configuration. Software loads the QP contexts and address vectors
+through the register port. Gather entries are written by gather-entry write requests
+or through the register port. None of the three is cleared by a reset. Memory BIST
+erases them (see `Memory BIST`_).
+
+.. list-table:: QP context, 256 entries of 128 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[23:0]``
+     - next PSN
+   * - ``[47:24]``
+     - destination QP number
+   * - ``[50:48]``
+     - path MTU: 0 is 256, 1 is 512, 2 is 1,024, 3 is 2,048, 4 to 7 are 4,096 bytes
+   * - ``[51]``
+     - 1 for IPv6, 0 for IPv4
+   * - ``[57:52]``
+     - address vector index
+   * - ``[73:58]``
+     - P_Key
+   * - ``[89:74]``
+     - UDP source port
+   * - ``[97:90]``
+     - IPv6 traffic class, or IPv4 type of service
+   * - ``[117:98]``
+     - IPv6 flow label
+   * - ``[125:118]``
+     - IPv6 hop limit, or IPv4 time to live
+   * - ``[127:126]``
+     - reserved, read as written
+
+.. list-table:: Address vector, 64 entries of 256 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:0]``
+     - destination IP address (IPv4 in ``[31:0]``)
+   * - ``[255:128]``
+     - source IP address (IPv4 in ``[159:128]``)
+
+An IPv6 address is stored with its first byte in the top bits of its field
+(``[127:120]`` for the destination), so the field reads as the address written in hex.
+
+.. list-table:: Gather entry, 256 entries of 128 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:0]``
+     - host address
+   * - ``[95:64]``
+     - length in bytes
+   * - ``[127:96]``
+     - L_Key
+
+Messages and packets
+--------------------
+
+Intake takes a work request when a message context is free. It reads the QP context and
+its address vector, gives the message ``n = max(1, ceil(length / MTU))`` packets with
+PSNs from the QP context's next PSN upwards (modulo 2\ :sup:`24`), and writes
+``next PSN + n`` back. The message's packets carry ``MTU`` bytes of payload each, the
+last one the rest. A zero-length message is one packet without payload.
+
+.. list-table:: Opcodes (reliable connection)
+   :header-rows: 1
+
+   * - packet
+     - SEND
+     - SEND with immediate
+     - WRITE
+     - WRITE with immediate
+   * - only (n = 1)
+     - 0x04
+     - 0x05
+     - 0x0A
+     - 0x0B
+   * - first
+     - 0x00
+     - 0x00
+     - 0x06
+     - 0x06
+   * - middle
+     - 0x01
+     - 0x01
+     - 0x07
+     - 0x07
+   * - last
+     - 0x02
+     - 0x03
+     - 0x08
+     - 0x09
+
+Each packet is the IP header, the UDP header, BTH, RETH on a WRITE's first or only
+packet, ImmDt on the last or only packet of a request with immediate, the payload, zero
+to three pad bytes of zero to make the payload a multiple of four bytes, and the ICRC.
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - header
+     - field and value
+   * - IPv4
+     - version 4, IHL 5, TOS from the QP context, total length, identification 0, flags
+       0x4000 (don't fragment), TTL from the QP context, protocol 17, header checksum,
+       source and destination from the address vector
+   * - IPv6
+     - version 6, traffic class, flow label and hop limit from the QP context, payload
+       length, next header 17, source and destination from the address vector
+   * - UDP
+     - source port from the QP context, destination port 4791, length, checksum 0
+   * - BTH
+     - opcode; SE set on the last or only packet of a request whose solicited bit is set
+       and whose kind is SEND, SEND with immediate or WRITE with immediate; M 0; PadCnt;
+       TVer 0; P_Key; reserved byte 0; destination QP; AckReq set on the last or only
+       packet; reserved bits 0; PSN
+   * - RETH
+     - remote virtual address, R_Key, DMA length (the message length)
+   * - ImmDt
+     - the request's immediate data, ``req_data[95:88]`` first
+
+The IPv4 total length counts the IP header through the ICRC. The UDP length and the IPv6
+payload length count the UDP header through the ICRC.
+
+.. list-table:: Header lengths in bytes, without the ICRC
+   :header-rows: 1
+
+   * - packet
+     - IPv4
+     - IPv6
+   * - SEND, or WRITE middle or last
+     - 40
+     - 60
+   * - WRITE first or only
+     - 56
+     - 76
+   * - last or only with immediate
+     - 44
+     - 64
+   * - WRITE only with immediate
+     - 60
+     - 80
+
+ICRC
+~~~~
+
+The ICRC is the CRC-32 of IEEE 802.3 (reflected polynomial 0xEDB88320, initial value
+0xFFFFFFFF, final complement) over these bytes, in order: eight bytes of 0xFF, then the
+packet from its IP header through the pad with these fields set to all ones:
+
+* IPv4: type of service, time to live and header checksum;
+* IPv6: traffic class, flow label and hop limit;
+* UDP checksum;
+* the BTH reserved byte (byte 4 of BTH).
+
+The CRC value is sent least significant byte first, so the four ICRC bytes are those that
+a software CRC-32 (as in zlib) returns, in little-endian order.
+
+Packet stream
+~~~~~~~~~~~~~
+
+A packet on ``pkt_*`` starts in byte 0 of a beat. Every beat but the last is full. The
+last beat, marked by ``pkt_tlast``, holds bytes 0 to ``k - 1`` with ``tkeep`` set for
+exactly those bytes. Packets leave in the order below, and nothing else leaves.
+
+Order
+~~~~~
+
+* Requests are taken in order, and intake allocates contexts in request order.
+* Packets of one queue pair leave in PSN order, and the packets of two messages of one
+  queue pair never interleave: a message starts after the previous message of its queue
+  pair has sent its last packet.
+* Packets of messages on different queue pairs interleave at packet granularity. The
+  segmenter picks among the messages that may send next in round-robin order.
+* Up to ``NUM_CONTEXTS`` messages (8 in this build) are active at once. Intake waits for
+  a free context.
+
+Host reads and payload
+----------------------
+
+The block issues host reads on ``rdreq_*`` for each packet's payload, in packet order.
+Each read covers the part of one gather entry that falls in the packet, so a packet of a
+message with several entries can take several reads. ``rdreq_last`` marks the packet's
+last read. A message's gather list starts at its first gather entry and continues at
+the next index (modulo 256). Entries of length zero are skipped. If a message is longer
+than its gather list, its last entry is read past its length for the rest. A packet
+without payload has no read.
+
+The host returns the payload in read order as one packed byte stream for each packet:
+the packet's payload starts at byte 0 of a beat, each read continues at the byte after
+the previous read's last byte, and ``pld_tlast`` marks the packet's last beat, the only
+one that can be partial. A packet of ``L`` bytes therefore takes exactly
+``ceil(L / 64)`` beats. The block counts beats from the packet length, and does not read
+``pld_tkeep`` or ``pld_tlast``.
+
+A read is issued only when staging has room for every beat of its packet, so
+``pld_tready`` is high whenever the core is out of reset. The host DMA read channel of
+this port is in the core reset domain: reads outstanding when ``rst_n`` is asserted are
+dropped there.
+
+A gather-entry write to an entry that an active message still has ahead of it is held,
+with the queue behind it, until the gather walker has issued the message's last read
+from that entry. A context stays allocated, and its gather entries held, until the
+message's last packet descriptor has been taken by the header builder and its last host
+read has been issued.
+
+Rate and latency
+----------------
+
+* Back-to-back 4,096-byte IPv6 RDMA WRITEs at a path MTU of 4,096 bytes leave one
+  packet (4,176 bytes, 66 beats) every 66 cycles, with no idle cycle on ``pkt_*``,
+  while ``pkt_tready`` is high and the host returns the first beat of a read at most
+  64 cycles after the read is issued.
+* Without contention (``pkt_tready`` high and no other packet queued ahead), every byte
+  of a payload beat leaves on ``pkt_*`` at most 10 cycles after the beat was accepted on
+  ``pld_*``. The count is the number of ``clk`` edges from the one that accepts the beat
+  to the one that takes the output beat holding its last byte.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port on ``reg_clk``. The master
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them
+until ``reg_ack`` is high. The block raises ``reg_ack`` when the access is done, with
+``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls. It lowers
+``reg_ack`` in the cycle after it sees ``reg_req`` low. A new request may start once
+``reg_ack`` is low.
+
+Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is ignored.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - meaning
+   * - 0x0000 to 0x001C
+     - HOLD0 to HOLD7
+     - read, write
+     - holding register, HOLD\ *i* is bits ``[32i+31:32i]`` of an entry; cleared by
+       ``reg_rst_n``
+   * - 0x0020
+     - CMD
+     - write
+     - ``[7:0]`` entry index, ``[9:8]`` memory (0 QP context, 1 address vector, 2 gather
+       entry, 3 none), ``[16]`` 1 to write the holding register to the entry, 0 to read
+       the entry into the holding register
+   * - 0x0024
+     - STATUS
+     - read
+     - ``[0]`` core active: the core is out of reset and not held by memory BIST
+   * - other
+     -
+     - read, write
+     - reads return 0; writes have no effect
+
+A CMD write is acknowledged only once the command has taken effect in the core. A write
+command writes the whole entry at once, so no entry is ever seen half written. A read
+command loads the entry into HOLD0 upwards and clears the holding register's bits above
+the entry's width. The index of an address vector is ``[5:0]``. A command to memory 3 is
+acknowledged at once and does nothing. While the core is in reset, or held by memory
+BIST, a command waits for it.
+
+Intake updates a QP context by a read-modify-write, and the memories have one port,
+which is granted for the whole of an agent's read-modify-write. A register write to a QP
+context and intake's update of the same context therefore take effect in grant order:
+
+* if the register write is granted first, the message uses the written PSN and the
+  context is left at the written PSN plus the message's packet count;
+* if intake is granted first, the message uses the old PSN and the register write then
+  replaces the whole entry, so the next message starts at the written PSN.
+
+When both ask in the same cycle the register port is granted first. A register write to
+a gather entry does not wait for messages that use it; software must not rewrite an
+entry that an active message uses, and should use gather-entry write requests instead.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction register
+captures 0b0001. ``trst_n`` resets the TAP controller to Test-Logic-Reset, the
+instruction register to BYPASS and the MBIST_CTRL register to zero asynchronously, so
+the TAP needs no ``tck`` edges to come out of reset. Data registers shift least
+significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
+the Shift-IR and Shift-DR states.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0b0001
+     - MBIST_CTRL
+     - 11 bits: ``[0]`` start, ``[10:1]`` macro mask (1 to test); captures its value
+   * - 0b0010
+     - MBIST_STATUS
+     - 12 bits, read only: ``[0]`` running, ``[1]`` done, ``[11:2]`` pass for each
+       macro
+   * - 0b1111 and all others
+     - BYPASS
+     - 1 bit, captures 0
+
+.. list-table:: Macro order in the mask and status
+   :header-rows: 1
+
+   * - bit
+     - macro
+   * - 0 to 3
+     - ``u_stage_b0_lo``, ``u_stage_b0_hi``, ``u_stage_b1_lo``, ``u_stage_b1_hi``
+   * - 4
+     - ``u_av_ram``
+   * - 5, 6
+     - ``u_qpc_ram``, ``u_sge_ram``
+   * - 7 to 9
+     - ``u_rq_ram0``, ``u_rq_ram1``, ``u_rq_ram2``
+
+Memory BIST
+~~~~~~~~~~~
+
+An Update-DR of MBIST_CTRL that changes ``start`` from 0 to 1 starts a run, unless one
+is running or ``scan_mode`` is 1. A run tests the macros of the mask at once, each over
+its own depth, with March C-: write 0 up; read 0 and write 1 up; read 1 and write 0 up;
+read 0 and write 1 down; read 1 and write 0 down; read 0. It takes under 3,000 ``clk``
+cycles. MBIST_STATUS then reads running 0, done 1, and a pass bit of 1 for each tested
+macro that read what was written. A macro outside the mask reads 0. Done and the pass
+bits hold until the next start or ``trst_n``.
+
+Starting a run holds the core's functional logic in reset. Every functional port is then
+idle: ``req_ready``, ``rdreq_valid``, ``pld_tready`` and ``pkt_tvalid`` are low. The
+hold lasts until the run has ended and ``rst_n`` has then been asserted, which also
+clears the host read channel. A run leaves every tested memory all zero, so software
+reloads QP contexts, address vectors and gather entries before traffic resumes. A
+register command waits while the hold lasts.
+
+Resets
+------
+
+Each reset is asynchronous at its port. The core and register-port resets pass a
+three-stage synchronizer and act on the third rising edge of their clock after the port
+is sampled low. They end on the third rising edge after the port is sampled high.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - other domains
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - request queue, intake, contexts, segmenter, gather walker, staging, header
+       builder, realigner, ICRC, output, the core side of the register port, the memory
+       BIST hold once a run has ended
+     - a register command in progress waits and is carried out once the core is out of
+       reset; the TAP and a BIST run go on
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the register port and the holding register
+     - a command in progress may or may not take effect; traffic goes on
+   * - ``trst_n``
+     - 8 ``clk`` cycles, with or without ``tck``
+     - TAP controller, instruction register, MBIST_CTRL; through a synchronizer, the
+       BIST controller and the core side of the TAP crossings
+     - a BIST run stops and its status clears; the functional hold stays until
+       ``rst_n``; traffic goes on
+
+While the core reset acts, ``req_ready``, ``rdreq_valid``, ``pld_tready`` and
+``pkt_tvalid`` are low, and ``reg_ack`` is low while the register-port reset acts. A
+transfer in the cycles between the port's assertion and the reset acting may be lost
+with the traffic that the reset drops. At power-up all three resets are asserted
+together for their minimum lengths with ``clk`` and ``reg_clk`` running.
+
+A core reset drops every queued request, every active message, staged payload and the
+packet being sent, which leaves ``pkt_*`` without its ``pkt_tlast``. The MAC's packet
+input must be reset by ``rst_n`` too and discard the unfinished packet. A QP context
+whose update was cut by the reset keeps either its old or its new next PSN.
+
+Test modes
+----------
+
+``scan_mode`` and ``scan_en`` are 0 in operation. In scan test, ``scan_mode`` is 1, and
+``scan_en`` selects shift (1) or capture (0). Sixteen chains run from ``scan_in[i]`` to
+``scan_out[i]`` and are described in the scan chain description of the integration
+notes. The TAP controller, its instruction register and its data registers are not on
+the chains and keep their state through scan test. ``scan_mode`` blocks the start of a
+memory BIST run.
