@@ -390,8 +390,8 @@ The register port is a four-phase request/acknowledge port on ``reg_clk``. The m
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them
 until ``reg_ack`` is high. The block raises ``reg_ack`` when the access is done, with
 ``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls. It lowers
-``reg_ack`` in the cycle after it sees ``reg_req`` low. A new request may start once
-``reg_ack`` is low.
+``reg_ack`` on the second rising edge of ``reg_clk`` after ``reg_req`` falls. A new
+request may start once ``reg_ack`` is low.
 
 Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is ignored.
 
@@ -505,8 +505,11 @@ Resets
 ------
 
 Each reset is asynchronous at its port. The core and register-port resets pass a
-three-stage synchronizer and act on the third rising edge of their clock after the port
-is sampled low. They end on the third rising edge after the port is sampled high.
+three-stage synchronizer. The core reset is then registered once more together with the
+memory BIST hold, so the functional ports are idle from the fifth rising edge of ``clk``
+after ``rst_n`` is sampled low, and the core leaves reset on the fifth rising edge after
+it is sampled high. ``reg_ack`` is low from the fourth rising edge of ``reg_clk`` after
+``reg_rst_n`` is sampled low.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -1,0 +1,368 @@
+caledonia_seg plan
+==================
+
+caledonia_seg is the RoCEv2 transmit segmenter of one SmartNIC port. It takes SEND and
+RDMA WRITE work requests from the send-queue scheduler, fetches their payload from host
+memory, cuts each message into packets at the path MTU, puts IPv4 or IPv6, UDP, BTH,
+RETH and ImmDt headers ahead of the payload and appends the ICRC. The NIC carries two
+copies, one per port, so the block is laid out once.
+
+The block is built in ASAP7 at 1.0625 GHz (941.176 ps) at the slow corner (SS, 0.63 V,
+100 C) as one flat hardened level, ``caledonia_seg``, of about 50,000 standard cells and
+ten SRAM macros. A partition would add views, budgets and flat timing for no gain at this
+size, so there is one level. What is seen at the ports and registers is specified in the
+interface note, which this plan does not repeat.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit
+     - job
+     - memories
+   * - request queue
+     - 128 requests of 192 bits, first in first out
+     - ``u_rq_ram0..2``, fakeregfile_128x64, two-port
+   * - intake
+     - pops a request, writes gather entries, reads QP context and address vector,
+       allocates a message context and writes the next PSN back
+     - ``u_qpc_ram``, ``u_av_ram``
+   * - message contexts
+     - ``NUM_CONTEXTS`` active messages in flops (8, range 4 to 10)
+     -
+   * - segmenter
+     - picks a ready context round-robin at packet granularity, cuts the packet, picks
+       the opcode and PSN, emits a descriptor and a read job
+     -
+   * - gather walker
+     - reserves staging, walks the gather entries and issues one host read for each
+       gather piece of the packet
+     - ``u_sge_ram``
+   * - payload staging
+     - two 512-bit banks interleaved by beat, with a four-beat read-ahead buffer of flops
+     - ``u_stage_b0_lo``, ``u_stage_b0_hi``, ``u_stage_b1_lo``, ``u_stage_b1_hi``
+   * - header builder
+     - header bytes from the descriptor and the context, IPv4 checksum included
+     -
+   * - realigner
+     - packs header, payload and pad into 512-bit beats
+     -
+   * - ICRC
+     - 512-bit parallel CRC-32 over the masked packet, appended after the pad
+     -
+   * - output
+     - register slice and skid buffer to ``pkt_*``
+     -
+   * - register port
+     - request/acknowledge port on ``reg_clk``, holding register, commands to the core
+     -
+   * - TAP and memory BIST
+     - IEEE 1149.1 TAP on ``tck``, one March C- controller on ``clk``, a collar at each
+       macro
+     -
+
+The RTL has two large sub-units under the top. ``cseg_control`` holds the request
+queue, the configuration memories and their arbiter, intake, the context table, the
+segmenter and the gather walker. ``cseg_datapath`` holds staging, the header builder,
+the realigner, the ICRC and the output. The segmenter hands each packet to both halves
+in one order: a descriptor to the header builder's FIFO and a read job to the gather
+walker. The host returns each packet's payload as one packed byte stream in read order,
+so payload arrives in descriptor order and the two meet without tags.
+
+Message contexts
+~~~~~~~~~~~~~~~~
+
+Intake fills a free context with the message fields that the header builder needs and
+with the segmenter's and the walker's starting state. The packet count is known at
+allocation, so the next message's first PSN is written back to the QP context at once.
+Contexts of one queue pair are served in allocation order: a context is not ready while
+an older allocated context has the same queue pair. A context is freed only when the
+header builder has taken its last descriptor and the gather walker has issued its last
+host read. Until then, intake holds a gather-entry write to any entry that the message
+still has ahead of it, so a rewritten entry can never reach a message in flight.
+
+The segmenter reads, updates and writes back a context's state over three cycles. A
+context picked in one cycle is not picked again until its update is written, so no PSN
+is issued twice or skipped.
+
+Configuration memories
+~~~~~~~~~~~~~~~~~~~~~~
+
+The QP context, address vector and gather entry memories are single-port. Intake, the
+gather walker and the register port share them through one arbiter. The port of a
+memory is granted for a whole read-modify-write, so intake's update of a QP context
+cannot interleave with a register write, and the register port wins a tie. The register
+port assembles a whole entry in its holding register and writes it once.
+
+Rate
+----
+
+The rate target is one 4,096-byte WRITE packet every 66 cycles. A 4,096-byte IPv6 WRITE
+ONLY packet is 76 + 4,096 + 4 = 4,176 bytes, or 65.25 beats, so 66 beats. One packet
+every 66 cycles therefore leaves no idle beat on ``pkt_*``, and the header builder must
+have the next header ready when the last beat of a packet leaves. The payload of such a
+packet is 64 beats on ``pld_*``, so the input runs at 64/66 of its peak.
+
+Staging holds 128 beats (8 KB). A packet's 64 slots are reserved when its first read is
+issued and freed as its beats move into the read-ahead buffer, so a reservation lasts
+the host latency, plus 66 cycles of draining, plus a few cycles of pipeline. At one
+packet every 66 cycles two reservations overlap while the host latency is under about
+60 cycles, which covers the 48 cycles of the workload run. Gather pieces cost nothing on
+``pld_*``, because the reads of one packet return as one packed stream.
+
+Each staging bank is single-port. Beat ``n`` goes to bank ``n mod 2``, so a write and a
+read meet different banks in steady state. When they meet one bank, the write wins and
+the read waits a cycle, and the read-ahead buffer absorbs the lost cycle.
+
+Latency
+-------
+
+A payload beat must leave within 10 cycles of its acceptance when nothing contends. The
+path through the macros alone (input register, write, read, output register) takes four
+cycles before realignment, so the realigner reads from a read-ahead buffer of four beats
+that falls through when empty. A beat enters it straight from the input register when
+no older beat waits in the banks, and is still written to its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register at ``pld_*``
+     - 1
+   * - read-ahead buffer, falling through
+     - 0
+   * - realigner, one stage
+     - 1
+   * - ICRC feed-forward, loop and last-beat correction (delay line)
+     - 5
+   * - output register at ``pkt_*``
+     - 1
+   * - a payload beat split across two output beats
+     - 1
+   * - total, against a limit of 10
+     - 9
+
+ICRC
+----
+
+The CRC state update takes one 512-bit beat per cycle, and it is a loop that no added
+stage removes. Only the 32x32 state matrix sits inside the loop. The beat's own
+contribution is a feed-forward XOR tree pipelined ahead of it, and the eight bytes of
+ones that stand in for the LRH are folded into the starting state. A last beat of ``k``
+bytes is taken as a full beat with zeros after byte ``k``, and the state is then moved
+back by ``64 - k`` zero bytes with inverse matrices. Since ``k`` is a multiple of four,
+four conditional steps (4, 8, 16 and 32 bytes) do it, pipelined after the loop. Every
+beat passes a delay line as long as the CRC path, so the last beat can take its ICRC
+and the stream stays free of gaps. When the last beat is full, the ICRC takes one more
+beat and the stream upstream waits a cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 941.176 ps
+     - everything but the register port and the TAP
+   * - ``reg_clk``
+     - 10 ns
+     - register port
+   * - ``tck``
+     - 40 ns
+     - TAP controller and its registers
+
+The three are asynchronous. Setup uncertainty is 28 ps and hold uncertainty 8 ps on
+every clock, with 5% on-chip variation on cells and nets and 10% on the macros, which
+have typical views only. Crossings use two-flop synchronizers behind a wrapper, with a
+four-phase level handshake for register commands and for BIST start. The register
+holding data is held stable while a command is pending, so the core takes it as
+qualified data.
+
+The core clock enters at the middle of the north edge. Its tree is built for 80 ps of
+skew over every register and macro clock pin of the ``clk`` domain at each corner. The
+clock gates lead their registers by design and are held by the gating checks instead.
+The macros' clock pins hang on the register tree, not on a tree of their own.
+
+The core cycle budget is tight for ASAP7 at SS. A flop's clock-to-output and setup take
+about 90 ps, the uncertainty 28 ps and the derates about 40 ps, which leaves about
+780 ps of logic and wire, or 14 levels of simple gates. Every port is registered in its
+first flop and every output is driven from a flop. The input budgets leave 471 ps for
+``req_*``, 518 ps for ``rdreq_*`` and 565 ps for ``pld_*`` and ``pkt_*`` from the pin to
+that flop, which covers the pin buffer and up to 100 um of wire.
+
+Macro paths
+~~~~~~~~~~~
+
+The macro Liberty gives 218 ps from clock to output and 50 ps of setup and hold, taken
+10% worse at sign-off. Every macro input comes from a flop through the BIST collar's mux
+alone, and every output goes to a flop first, so a macro path holds one mux and its wire
+and is short. The 50 ps hold at each macro input needs a few hold buffers in the
+staging channels.
+
+Resets
+------
+
+Each clock domain has its own reset port. The core and register-port resets pass a
+three-stage synchronizer of plain flops and then act synchronously, so that all flops
+can be scan flops (ASAP7 has no scan flop with an asynchronous reset). ``trst_n``
+resets the TAP controller, its instruction register and its data registers
+asynchronously, as IEEE 1149.1 requires, because TCK need not run in operation. It is
+also synchronized into ``clk``, where it holds the BIST controller and the core side of
+the TAP crossings.
+
+The minimum lengths in the interface note are eight cycles of the reset's own clock. Three
+of them fill the synchronizer and the rest leave margin. Every pipeline is cleared by one
+synchronous reset cycle, and a handshake between clocks recovers from either side's
+reset without a minimum: a register command cut by the core reset is carried out after
+it, and one cut by the register-port reset completes or not on the core side, while the
+register side waits for the acknowledge to fall before it starts the next.
+
+Starting memory BIST holds the functional logic in reset. The hold ends only when the
+run has ended and ``rst_n`` has been asserted, which also clears the host DMA read
+channel, so payload that the host held over a BIST run can never be paired with a new
+packet.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+     - purpose
+   * - ``func``
+     - as above
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - operation
+   * - ``shift``
+     - all three at 10 ns, in phase
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - scan shift at 100 MHz
+   * - ``capture``
+     - as ``func``
+     - ``scan_mode`` 1, ``scan_en`` 0
+     - scan capture at speed
+   * - ``mbist``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, collar select 1
+     - memory BIST at core speed
+   * - ``tap``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - TAP access
+
+In ``shift`` every timed port takes 5 ns, half the shift period. ``tdo`` changes on the
+falling edge of TCK, and its output delay counts from that edge.
+
+Test
+----
+
+Every flop is a scan flop except the TAP controller, instruction register and data
+registers, which reset asynchronously on ``trst_n`` and stay off the chains so that the
+TAP keeps its state in test. The clock gates take ``scan_en`` as their test enable.
+Sixteen chains are stitched by placement after a first global placement, with lengths
+within 1% of each other and a lockup latch wherever a chain passes from one clock to
+another. No chain ends on a synchronizer's first stage. ``scan_mode`` blocks the start
+of a BIST run.
+
+Memory BIST runs March C- on all ten macros at once, each over its own depth, from one
+controller with a sequencer for each depth (64, 128 and 256 words). The collar at each
+macro holds a mux on every input and a comparator on the registered output. The TAP
+starts a run and reads a pass bit for each macro.
+
+Floorplan
+---------
+
+The outline is a strip about four times as long as it is high, between the host DMA
+engine to the north and the MAC transmit pipeline to the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - holds
+     - pins
+   * - test and control, about 45 um
+     - register port, TAP, BIST controller, synchronizers
+     - west edge: ``reg_*``, TAP, ``scan_*``
+   * - configuration memories, about 90 um
+     - ``u_qpc_ram`` and ``u_sge_ram`` upright and flush with the south edge,
+       ``u_av_ram`` flush with the north edge
+     -
+   * - control, about 90 um
+     - request queue macros under the ``req_*`` pins, intake, contexts, segmenter,
+       gather walker
+     - north edge: ``req_*``, ``rdreq_*``, ``clk``, ``rst_n``
+   * - datapath, about 195 um
+     - the four staging macros in a row flush with the north edge around two 30 um
+       channels; read muxes, read-ahead buffer, realigner, header merge, ICRC and output
+       below them
+     - north edge: ``pld_*`` over the whole region; south edge: ``pkt_*``
+
+The staging macros stand in two facing pairs, ``u_stage_b0_lo`` (MY) with
+``u_stage_b1_lo`` (R0) around one channel and the two ``_hi`` macros around the other,
+so each channel serves one 256-bit half. The ``pld_*`` pins are spread over the
+datapath's north edge in each channel's bit order and reach the channels over the macros
+on M5 to M7. The realigner and ICRC cross the remaining 58 um to the south edge with
+byte 0 at the west. Macros keep their pin edge upright, stand at least 14 um from a core
+edge or flush with it, and obstruct M1 to M4 only.
+
+Size
+~~~~
+
+The macros take 11,432 um\ :sup:`2` (five of 1,556, two of 1,404 and three of
+281 um\ :sup:`2`). With 7,000 to 8,500 um\ :sup:`2` of cells at 46% utilization the core
+is about 42,000 um\ :sup:`2`, so the trial core is 420 x 105 um. The outline is fixed at
+RTL freeze from the synthesized area.
+
+.. list-table:: Cells by unit, estimate
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - message contexts (8 of about 600 bits) and scheduler
+     - 11,000
+   * - ICRC with delay line
+     - 12,000
+   * - realigner
+     - 9,000
+   * - header builder
+     - 4,000
+   * - intake, segmenter, gather walker
+     - 5,000
+   * - staging, read-ahead buffer and collars
+     - 6,000
+   * - BIST, TAP, register port, request queue
+     - 5,500
+   * - total
+     - 52,500
+
+``NUM_CONTEXTS`` moves the total by about 1,300 cells a context and is set after the
+first synthesis to come nearest 50,000. No logic is added or removed to reach a size.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also
+reach the macros' M4 supply pins, and M7, M8 and M9 straps up to the bumps. The bumps
+form a 50 um array over the block with VDD and VSS alternating in a checkerboard, the
+first centre 25 um in from the south-west core corner. A 420 x 105 um core holds two
+rows of eight, so each rail has eight bumps and each bump serves about
+5,500 um\ :sup:`2`. IR analysis feeds each rail at points on the M9 straps under its
+bumps.
+
+The static drop limit is 3% at 1.25 times the heaviest load. Static drop is linear in
+current, so it is checked as 2.4% at the measured load of the workload run
+(back-to-back 4,096-byte WRITEs, all payload banks active), with each macro drawing
+3 mW. The datapath region runs at about 1.5 W/mm\ :sup:`2`, so the M8 and M9 straps are
+sized for the current of one bump and the drop is estimated at the floorplan.
