@@ -79,7 +79,11 @@ Intake fills a free context with the message fields that the header builder need
 with the segmenter's and the walker's starting state. The packet count is known at
 allocation, so the next message's first PSN is written back to the QP context at once.
 Contexts of one queue pair are served in allocation order: a context is not ready while
-an older allocated context has the same queue pair. A context is freed only when the
+an older context of the same queue pair still has packets to cut. Descriptors and read
+jobs leave the segmenter in one order, so the next message of a queue pair may be cut
+as soon as the previous one has handed over its last packet. Waiting for the older
+context to be freed instead would delay the next message's reads by the header
+builder's lag and miss the rate at a host latency of 64 cycles. A context is freed only when the
 header builder has taken its last descriptor and the gather walker has issued its last
 host read. Until then, intake holds a gather-entry write to any entry that the message
 still has ahead of it, so a rewritten entry can never reach a message in flight.
