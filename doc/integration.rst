@@ -14,7 +14,9 @@ Neighbours
   packet's last beat.
 * The MAC transmit pipeline lies to the south. Its packet input must be reset by
   ``rst_n`` too, and must discard a packet whose ``pkt_tlast`` it has not seen. A core
-  reset or the start of memory BIST can cut a packet in the middle.
+  reset or the start of memory BIST can cut a packet in the middle. The block forwards
+  payload as it arrives, so a gap in the host's payload shows as ``pkt_tvalid`` low
+  inside a packet, and the MAC must buffer ahead of the wire to ride it out.
 * The send-queue scheduler drives ``req_*`` and sees ``req_ready`` low while the core is
   in reset or held by memory BIST.
 

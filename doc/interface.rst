@@ -330,6 +330,10 @@ A packet on ``pkt_*`` starts in byte 0 of a beat. Every beat but the last is ful
 last beat, marked by ``pkt_tlast``, holds bytes 0 to ``k - 1`` with ``tkeep`` set for
 exactly those bytes. Packets leave in the order below, and nothing else leaves.
 
+The block forwards payload as it arrives, so ``pkt_tvalid`` can fall inside a packet
+when the host leaves a gap in its payload. The MAC's packet input must accept such
+gaps.
+
 Order
 ~~~~~
 
