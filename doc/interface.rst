@@ -127,7 +127,8 @@ A request is one 192-bit word on ``req_*``. Its kind is in ``req_data[3:0]``.
    * - ``[31:28]``
      - reserved, ignored
    * - ``[63:32]``
-     - message length in bytes, 0 to 2\ :sup:`31`
+     - message length in bytes, 0 to 2\ :sup:`31`; the result for a longer one is
+       undefined
    * - ``[95:64]``
      - immediate data (kinds 1 and 3)
    * - ``[127:96]``
@@ -207,6 +208,8 @@ erases them (see `Memory BIST`_).
 
 An IPv6 address is stored with its first byte in the top bits of its field
 (``[127:120]`` for the destination), so the field reads as the address written in hex.
+An IPv4 address is stored the same way, its first byte in ``[31:24]`` (destination) and
+``[159:152]`` (source).
 
 .. list-table:: Gather entry, 256 entries of 128 bits
    :header-rows: 1
@@ -342,7 +345,9 @@ Order
   queue pair never interleave: a message starts after the previous message of its queue
   pair has sent its last packet.
 * Packets of messages on different queue pairs interleave at packet granularity. The
-  segmenter picks among the messages that may send next in round-robin order.
+  segmenter picks among the messages that may send next in round-robin order. Which free
+  context intake allocates, and so how packets of different queue pairs interleave, is
+  free. Order is defined only within a queue pair.
 * Up to ``NUM_CONTEXTS`` messages (8 in this build) are active at once. Intake waits for
   a free context.
 
@@ -354,8 +359,9 @@ Each read covers the part of one gather entry that falls in the packet, so a pac
 message with several entries can take several reads. ``rdreq_last`` marks the packet's
 last read. A message's gather list starts at its first gather entry and continues at
 the next index (modulo 256). Entries of length zero are skipped. If a message is longer
-than its gather list, its last entry is read past its length for the rest. A packet
-without payload has no read.
+than its gather list, the rest is read from the list's last entry (first entry plus
+count minus one, modulo 256), starting after its length, even when that length is zero.
+A packet without payload has no read.
 
 The host returns the payload in read order as one packed byte stream for each packet:
 the packet's payload starts at byte 0 of a beat, each read continues at the byte after
@@ -371,9 +377,12 @@ dropped there.
 
 A gather-entry write to an entry that an active message still has ahead of it is held,
 with the queue behind it, until the gather walker has issued the message's last read
-from that entry. A context stays allocated, and its gather entries held, until the
-message's last packet descriptor has been taken by the header builder and its last host
-read has been issued.
+from that entry. An entry is ahead of a message from the message's allocation until the
+walker has issued the message's last read from it. Whether a write is held for a listed
+entry that the message never reads is free. A context stays allocated, and its gather
+entries held, until the message's last packet descriptor has been taken by the header
+builder and its last host read has been issued. A message without payload issues no
+read and is freed once its descriptor has been taken.
 
 Rate and latency
 ----------------
