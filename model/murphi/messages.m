@@ -221,7 +221,8 @@ begin
     return false;
   end;
   for d : ContextIndex do
-    if ORDER_BY_QUEUE_PAIR & contexts[d].active & older[d][c] & contexts[d].qp = contexts[c].qp then
+    if ORDER_BY_QUEUE_PAIR & contexts[d].active & older[d][c] & contexts[d].qp = contexts[c].qp
+       & contexts[d].segmented < contexts[d].packets then
       return false;
     end;
   end;
