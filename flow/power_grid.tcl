@@ -1,0 +1,45 @@
+source flow/setup.tcl
+load_stage 2_2_pins
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+
+# BUMP GRID
+# VDD and VSS bumps alternate on a 50 um checkerboard whose first centre is 25 um from the
+# south-west core corner. M8 and M9 straps of each net repeat every 10 um, offset so that two
+# of each lie under every 20 um bump, whatever its net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 1.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 1.7
+
+# VIAS
+# Cut pitches keep the V6, V7 and V8 arrays at the spacing that the rule deck asks for.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACROS
+# The SRAMs' supply pins are M4 bars along their width; the core's M5 straps cross them and
+# drop vias onto them.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -orient {R0 R180 MX MY} -halo {2 2 2 2}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_3_power_grid
