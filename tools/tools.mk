@@ -1,0 +1,43 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Runs are pinned to eight cores, so they repeat exactly.
+PINNED = taskset -c 0-7
+
+# SYNTHESIS
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(GATESYN) tools/synth.tcl $(FLOW_BUILD) constraints/flow.sdc $(RTL_FILES) > $(FLOW_BUILD)/synth.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+	sh tools/check_log.sh $(FLOW_BUILD)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own.
+$(STAGE_DATABASES): $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.hash
+	RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/$(STAGE_SCRIPT_$*).tcl \
+	    > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }
+	sh tools/check_log.sh $(FLOW_BUILD)/$*.log
+
+# EQUIVALENCE
+# The netlist of the CI flow, scan outputs removed and scan_en held at 0, against the RTL.
+# eqcheck takes no path through a link, so it runs in the build folder's real place.
+EQUIVALENCE_DIR = $(FLOW_BUILD)/equivalence
+EQUIVALENCE_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_*.lib.gz)) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach master,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+$(EQUIVALENCE_DIR)/pass: $(FLOW_BUILD)/3_2_scan_stitch.odb
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(PINNED) $(GATESYN) ref --top caledonia_seg $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	    $(FLOW_BUILD)/3_2_scan_stitch.v > $(EQUIVALENCE_DIR)/inputs/netlist.v
+	cp -r $(FLOW_BUILD)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	sh tools/equivalence_job.sh $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -30 eqcheck.log; exit 1; }
+	touch $@
