@@ -1,0 +1,111 @@
+{
+  "top": "caledonia_seg",
+  "files": [
+    "rtl/cseg_pkg.sv",
+    "rtl/caledonia_seg.sv",
+    "rtl/cseg_clock_gate.sv",
+    "rtl/cseg_config_memory.sv",
+    "rtl/cseg_context_table.sv",
+    "rtl/cseg_control.sv",
+    "rtl/cseg_datapath.sv",
+    "rtl/cseg_gather_walker.sv",
+    "rtl/cseg_header_builder.sv",
+    "rtl/cseg_icrc.sv",
+    "rtl/cseg_intake.sv",
+    "rtl/cseg_mbist.sv",
+    "rtl/cseg_output.sv",
+    "rtl/cseg_ram_256x128.sv",
+    "rtl/cseg_ram_64x256.sv",
+    "rtl/cseg_realigner.sv",
+    "rtl/cseg_reg_port.sv",
+    "rtl/cseg_regfile_128x64.sv",
+    "rtl/cseg_request_queue.sv",
+    "rtl/cseg_reset_sync.sv",
+    "rtl/cseg_segmenter.sv",
+    "rtl/cseg_staging.sv",
+    "rtl/cseg_sync.sv",
+    "rtl/cseg_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "caledonia_seg_tb",
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/caledonia_seg_tb_pkg.sv",
+      "tb/caledonia_seg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gather",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=regport",
+      "+test=bist",
+      "+test=tck_stopped"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/caledonia_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packet_cycles",
+    "claimed": 66.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
