@@ -348,7 +348,7 @@ Order
   segmenter picks among the messages that may send next in round-robin order. Which free
   context intake allocates, and so how packets of different queue pairs interleave, is
   free. Order is defined only within a queue pair.
-* Up to ``NUM_CONTEXTS`` messages (8 in this build) are active at once. Intake waits for
+* Up to ``NUM_CONTEXTS`` messages (4 in this build) are active at once. Intake waits for
   a free context.
 
 Host reads and payload

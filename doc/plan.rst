@@ -8,7 +8,7 @@ RETH and ImmDt headers ahead of the payload and appends the ICRC. The NIC carrie
 copies, one per port, so the block is laid out once.
 
 The block is built in ASAP7 at 1.0625 GHz (941.176 ps) at the slow corner (SS, 0.63 V,
-100 C) as one flat hardened level, ``caledonia_seg``, of about 50,000 standard cells and
+100 C) as one flat hardened level, ``caledonia_seg``, of about 53,000 standard cells and
 ten SRAM macros. A partition would add views, budgets and flat timing for no gain at this
 size, so there is one level. What is seen at the ports and registers is specified in the
 interface note, which this plan does not repeat.
@@ -31,7 +31,7 @@ Data flow
        allocates a message context and writes the next PSN back
      - ``u_qpc_ram``, ``u_av_ram``
    * - message contexts
-     - ``NUM_CONTEXTS`` active messages in flops (8, range 4 to 10)
+     - ``NUM_CONTEXTS`` active messages in flops (4, range 4 to 10)
      -
    * - segmenter
      - picks a ready context round-robin at packet granularity, cuts the packet, picks
@@ -329,30 +329,43 @@ The macros take 11,432 um\ :sup:`2` (five of 1,556, two of 1,404 and three of
 is about 42,000 um\ :sup:`2`, so the trial core is 420 x 105 um. The outline is fixed at
 RTL freeze from the synthesized area.
 
-.. list-table:: Cells by unit, estimate
+.. list-table:: Cells by unit
    :header-rows: 1
 
    * - unit
-     - cells
-   * - message contexts (8 of about 600 bits) and scheduler
+     - planned
+     - synthesized at 8 contexts
+   * - message contexts and scheduler
      - 11,000
+     - 9,447
    * - ICRC with delay line
      - 12,000
+     - 12,035
    * - realigner
      - 9,000
+     - 5,391
    * - header builder
      - 4,000
-   * - intake, segmenter, gather walker
+     - 4,829
+   * - intake, gather walker, configuration memory arbiter
      - 5,000
-   * - staging, read-ahead buffer and collars
+     - 10,511
+   * - staging, read-ahead buffer, collars, output
      - 6,000
+     - 14,309
    * - BIST, TAP, register port, request queue
      - 5,500
+     - 5,232
    * - total
      - 52,500
+     - 61,906
 
-``NUM_CONTEXTS`` moves the total by about 1,300 cells a context and is set after the
-first synthesis to come nearest 50,000. No logic is added or removed to reach a size.
+A context costs about 1,590 cells, against the 1,300 planned, and the gather walker,
+the arbiter and staging came out larger than planned. ``NUM_CONTEXTS`` is therefore
+4, the low end of its range, where the block synthesizes to 53,182 cells. The planned
+size of the block is corrected to 53,000 cells. No logic is added or removed to reach a
+size.
+
 
 Power grid
 ----------
