@@ -146,3 +146,36 @@ reason = "BIST status levels into the TAP clock"
 scheme = "qualified"
 from = ["u_mbist.pass"]
 reason = "pass bits settled before done passes its synchronizer, and read only after it"
+
+# OWN CHECKS
+[[fault]]
+name = "scan_flop_skipped"
+build = "tclsh tests/faults/scan_flop_skipped.tcl build/flow/scan_chains.txt build/flow/3_3_place.v build/own/faults/scan_flop_skipped.v"
+command = "make scan-shift SIGNOFF_NETLIST=build/own/faults/scan_flop_skipped.v"
+says = "FAIL chain 7"
+needs = ["build/flow/3_3_place.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/mbist_stuck_bit.patch"
+command = "make mbist SIGNOFF_NETLIST=build/flow/3_3_place.v"
+says = "FAIL u_qpc_ram pass 0"
+needs = ["build/flow/3_3_place.v"]
+
+[[fault]]
+name = "tdo_reset_lost"
+build = "tclsh tests/faults/tdo_reset_lost.tcl build/flow/3_3_place.v build/own/faults/tdo_reset_lost.v"
+command = "make xcheck-netlist SIGNOFF_NETLIST=build/own/faults/tdo_reset_lost.v"
+says = "unknown control output"
+needs = ["build/flow/3_3_place.v"]
+
+[[fault]]
+name = "slvt_swapped"
+build = "tclsh tests/faults/slvt_swapped.tcl build/flow/3_3_place.def build/own/faults/slvt_swapped.def"
+command = "make check-targets SIGNOFF_DEF=build/own/faults/slvt_swapped.def"
+says = "FAIL SLVT share of cells"
+needs = ["build/flow/3_3_place.def", "build/flow/1_synth.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/xcheck_rdreq_last_unreset.patch"
+command = "make xcheck-rtl"
+says = "unknown control output"
