@@ -16,3 +16,36 @@ xcheck-rtl: $(SIM_BUILD)/xcheck_rtl.f
 	cd $(SIM_BUILD) && $(POPPY) sim -f xcheck_rtl.f --top reset_xcheck_tb --seed 1 > xcheck_rtl.log 2>&1 \
 	    || { grep -m5 ERROR xcheck_rtl.log; tail -3 xcheck_rtl.log; exit 1; }
 	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_rtl.log
+
+# NETLIST SIMULATION
+# The netlist runs in four states from unknown, with cells modelled without delay.
+NETLIST_SIM = $(OWN_PINNED) $(POPPY) sim --threads 6 -nospecify
+
+define netlist_file_list
+	@test -s "$(SIGNOFF_NETLIST)" || { echo "FAIL netlist: '$(SIGNOFF_NETLIST)' is missing"; exit 1; }
+	@mkdir -p $(OWN_BUILD)/$(1)
+	@for file in $(abspath $(SIGNOFF_NETLIST) $(NETLIST_MODELS) $(2)); do echo $$file; done > $(OWN_BUILD)/$(1)/files.f
+	@echo "netlist $(SIGNOFF_NETLIST)"
+endef
+
+# SCAN SHIFT ON THE NETLIST
+scan-shift:
+	$(call netlist_file_list,scan_shift,tb/scan_shift_tb.sv)
+	@tclsh scripts/scan_chain_args.tcl $(SCAN_CHAINS) > $(OWN_BUILD)/scan_shift/chains.args
+	@cd $(OWN_BUILD)/scan_shift && $(NETLIST_SIM) -f files.f -f chains.args --top scan_shift_tb --seed 1 > scan_shift.log 2>&1; \
+	    status=$$?; grep -E '(PASS|FAIL) chain|SCAN SHIFT' scan_shift.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' scan_shift.log; then grep -q 'SCAN SHIFT' scan_shift.log || tail -3 scan_shift.log; exit 1; fi
+
+# MEMORY BIST THROUGH THE TAP ON THE NETLIST
+mbist:
+	$(call netlist_file_list,mbist,tb/mbist_tap_tb.sv)
+	@cd $(OWN_BUILD)/mbist && $(NETLIST_SIM) -f files.f --top mbist_tap_tb --seed 1 > mbist.log 2>&1; \
+	    status=$$?; grep -E '(PASS|FAIL) |MBIST' mbist.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^MBIST PASS' mbist.log; then grep -q 'MBIST' mbist.log || tail -3 mbist.log; exit 1; fi
+
+# FOUR-STATE RESET CHECK ON THE NETLIST
+xcheck-netlist:
+	$(call netlist_file_list,xcheck_netlist,tb/reset_xcheck_tb.sv)
+	@cd $(OWN_BUILD)/xcheck_netlist && $(NETLIST_SIM) -f files.f --top reset_xcheck_tb --seed 1 > xcheck_netlist.log 2>&1; \
+	    status=$$?; grep -m5 -E 'unknown|XCHECK|watchdog' xcheck_netlist.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' xcheck_netlist.log; then grep -q 'unknown\|XCHECK\|watchdog' xcheck_netlist.log || tail -3 xcheck_netlist.log; exit 1; fi
