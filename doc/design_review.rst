@@ -44,7 +44,8 @@ named by their ``+test`` argument.
      - serious
      - ``trst_n`` resets the TAP asynchronously and is synchronized into ``clk`` for the
        BIST controller; the TAP flops stay off the chains.
-     - bench ``tck_stopped``; four-state reset simulation (not yet written)
+     - bench ``tck_stopped``; four-state reset check on the RTL and the netlist
+       (``make xcheck-rtl``, ``make xcheck-netlist``)
    * - 5
      - BIST started in traffic switches the collars under live pointers and leaves
        zeroed memories that intake still uses.
@@ -93,7 +94,7 @@ named by their ``+test`` argument.
      - minor
      - Skew is measured over register and macro clock pins; gates are held by the
        gating checks.
-     - skew script on the routed block (not yet written)
+     - skew check ``make clock-skew`` (written; waits for the clock tree)
    * - 13
      - TAP port delays of 20 ns cannot close in shift, where TCK runs at 10 ns.
      - minor
