@@ -83,6 +83,7 @@
       "+test=resets +seed=2",
       "+test=regport",
       "+test=bist",
+      "+test=bist_fault +memory_stuck_bit=u_stage_b0_hi,u_stage_b1_hi,u_qpc_ram,u_rq_ram0,u_rq_ram2",
       "+test=tck_stopped"
     ]
   },
