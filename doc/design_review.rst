@@ -108,18 +108,20 @@ named by their ``+test`` argument.
      - serious
      - A context is freed only when its last descriptor has been taken and its last
        host read issued; gather-entry writes are held until then.
-     - bench ``gather``; message model (counterexample of the old rule)
+     - bench ``gather``, which fails on the old rule planted as a fault; message model
+       (counterexample of the old rule)
    * - 15
      - A host read outstanding when BIST starts keeps its beats, because the host drops
        reads only on ``rst_n``; after BIST they are paired with the first new packet.
      - serious
      - The functional hold lasts until the run has ended and ``rst_n`` has been
        asserted.
-     - bench ``bist``
+     - bench ``bist``, which fails on a hold released at the end of the run
    * - 16
      - A core reset in mid-packet leaves the MAC with an open packet, to which it joins
        the next packet.
      - serious
      - The MAC's packet input is reset by ``rst_n`` and discards the unfinished packet;
        the interface note and integration notes say so; the bench's sink models it.
-     - bench ``resets``
+     - bench ``resets``: the sink discards the cut packet, and the next packet must
+       start clean (it fails on an output valid kept through the reset)
