@@ -3,17 +3,108 @@ SHELL = /bin/bash
 
 include flow/flow.mk
 include tools/sim.mk
--include model/model.mk
+include model/model.mk
 
-# TARGETS
-.PHONY: all ci signoff bench
+# BUILD
+.PHONY: all
 all: flow-place
+
+# SIGN-OFF
+.PHONY: signoff signoff-ci bench
+signoff: flow-gds xcheck-rtl
+	signoff run signoff/caledonia_seg.toml
+
+signoff-ci:
+	signoff run signoff/caledonia_seg.toml --only lock,design,bench,mutants --out build/signoff-ci
 
 bench:
 	signoff run signoff/caledonia_seg.toml --only design,bench --out build/signoff-bench
 
-ci:
-	bash .ci/run
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one landing shows all that is broken.
+CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
 
-signoff: flow-place xcheck-rtl
-	signoff run signoff/caledonia_seg.toml
+.PHONY: check
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# OWN SIGN-OFF CHECKS
+# Each reads the newest stitched netlist and layout of the flow unless SIGNOFF_NETLIST and
+# SIGNOFF_DEF name others, such as the final ones.
+OWN_BUILD = build/own
+OWN_PINNED = taskset -c 8-13
+SIGNOFF_NETLIST ?= $(lastword $(sort $(filter-out %/3_1_global_place.v,$(wildcard $(FLOW_BUILD)/[3-6]_*.v))))
+SIGNOFF_DEF ?= $(lastword $(sort $(filter-out %/3_1_global_place.def,$(wildcard $(FLOW_BUILD)/[3-6]_*.def))))
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+
+# CELL MODELS FROM LIBERTY
+# The platform's Verilog covers RVT alone, so every flavour's cells are modelled from its
+# Liberty at run time. Liberty gives no function for the clock gates, which come from tb/cells,
+# and has no taps, fillers or decaps, which become empty modules from the cell LEFs.
+CELL_MODELS = $(OWN_BUILD)/cells/asap7_cells.v
+CELL_LIBERTY = $(foreach flavour,LVT SLVT RVT,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
+CELL_LEF = $(foreach flavour,L SL R,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef))
+NETLIST_MODELS = $(CELL_MODELS) tb/cells/asap7_clock_gates.sv $(MACRO_MODELS)
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	@test -n "$(CELL_LIBERTY)" && test -n "$(CELL_LEF)"
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	awk '/^MACRO / { name = $$2; signal = 0 } /^ *PIN / && $$2 != "VDD" && $$2 != "VSS" { signal = 1 } \
+	    /^END / && $$2 == name && !signal { print "module " name "; endmodule" }' $(CELL_LEF) >> $@.new
+	mv $@.new $@
+
+.PHONY: own-checks scan-shift mbist xcheck-netlist check-targets clock-skew
+scan-shift mbist xcheck-netlist: $(CELL_MODELS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in scan-shift mbist xcheck-netlist check-targets clock-skew; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# UTILIZATION, SLVT SHARE AND CHAINS
+# The floorplan check runs on the same layout first, and its utilization and chain figures are
+# judged again from its report.
+check-targets:
+	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }
+	@mkdir -p $(OWN_BUILD)/targets
+	@echo "layout $(SIGNOFF_DEF)"
+	@-PLACED_DEF=$(SIGNOFF_DEF) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_BUILD)/targets/check_floorplan.log 2>&1
+	@SIGNOFF_DEF=$(SIGNOFF_DEF) FLOORPLAN_REPORT=$(OWN_BUILD)/targets/check_floorplan.log PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init scripts/check_targets.tcl > $(OWN_BUILD)/targets/check_targets.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO) |^TARGETS' $(OWN_BUILD)/targets/check_targets.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^TARGETS PASS' $(OWN_BUILD)/targets/check_targets.log; then grep -q '^TARGETS' $(OWN_BUILD)/targets/check_targets.log || tail -3 $(OWN_BUILD)/targets/check_targets.log; exit 1; fi
+
+# CORE CLOCK SKEW AT EACH CORNER
+# The SDC sets no slew limit on clock paths, so clock-pin slew is left to the sign-off command.
+# SIGNOFF_SPEF, once routed, replaces the parasitics estimated from placement.
+SKEW_CORNERS = SS TT FF
+
+clock-skew:
+	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }
+	@mkdir -p $(OWN_BUILD)/clock_skew
+	@echo "layout $(SIGNOFF_DEF)"
+	@for corner in $(SKEW_CORNERS); do \
+	    CORNER=$$corner SIGNOFF_DEF=$(SIGNOFF_DEF) $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(OWN_PINNED) openroad -exit -no_init -threads 2 scripts/check_clock_skew.tcl \
+	        > $(OWN_BUILD)/clock_skew/$$corner.log 2>&1 & \
+	done; wait; \
+	failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	    grep -E '^(PASS|FAIL) |^CLOCK SKEW' $(OWN_BUILD)/clock_skew/$$corner.log; \
+	    grep -q "^CLOCK SKEW $$corner PASS" $(OWN_BUILD)/clock_skew/$$corner.log || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CLOCK SKEW FAIL"; exit 1; fi; \
+	echo "CLOCK SKEW PASS"

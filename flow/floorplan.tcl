@@ -45,11 +45,13 @@ put_macro fakeram_256x128 *u_qpc_ram* 47.0 0 MY
 put_macro fakeram_256x128 *u_sge_ram* 83.72 0 R0
 put_macro fakeram7_64x256 *u_av_ram* 114.5 $north MY
 
-# Request queue under the req_* pins: rq0 and rq1 face each other, rq2 stands back to back with rq1.
+# Request queue under the req_* pins: rq0 and rq1 face each other, rq2 stands behind rq1.
+# The regfiles' dense M4 pins can't be reached where an M5 strap pair runs within a micron of
+# their edge, so each pin edge stands between two pairs of the 5.4 um strap pitch.
 set rq_north [expr {$core_height - 33.6 - 0.03}]
 put_macro fakeregfile_128x64 *u_rq_ram0* 162.0 $rq_north MY
-put_macro fakeregfile_128x64 *u_rq_ram1* 184.4 $rq_north R0
-put_macro fakeregfile_128x64 *u_rq_ram2* 192.76 $rq_north MY
+put_macro fakeregfile_128x64 *u_rq_ram1* 187.356 $rq_north R0
+put_macro fakeregfile_128x64 *u_rq_ram2* 199.996 $rq_north MY
 
 # Payload staging: two facing pairs around 30 um channels, the row flush with the north-east corner.
 put_macro fakeram7_64x256 *u_stage_b0_lo* 227.012 $north MY

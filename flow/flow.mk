@@ -1,12 +1,15 @@
 FLOW_BUILD = build/flow
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
+VIEW_DIR = build/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES = rtl/cseg_pkg.sv $(filter-out rtl/cseg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+MODES = func shift capture mbist tap
 FLOW_SETUP = flow/setup.tcl flow/libraries.tcl
 
 # STAGES
-STAGES = 2_1_floorplan 2_2_pins 2_3_power_grid 2_4_scan_insert 3_1_global_place 3_2_scan_stitch 3_3_place
+STAGES = 2_1_floorplan 2_2_pins 2_3_power_grid 2_4_scan_insert 3_1_global_place 3_2_scan_stitch 3_3_place \
+    4_1_clock_tree 4_2_shift_hold 5_1_global_route 5_2_detail_route 5_3_antenna 5_4_fill 6_1_eco 6_final
 STAGE_DATABASES = $(STAGES:%=$(FLOW_BUILD)/%.odb)
 STAGE_STAMPS = $(STAGES:%=$(FLOW_STAMPS)/%.hash)
 
@@ -17,6 +20,14 @@ STAGE_SCRIPT_2_4_scan_insert = scan_insert
 STAGE_SCRIPT_3_1_global_place = global_place
 STAGE_SCRIPT_3_2_scan_stitch = scan_stitch
 STAGE_SCRIPT_3_3_place = place
+STAGE_SCRIPT_4_1_clock_tree = clock_tree
+STAGE_SCRIPT_4_2_shift_hold = shift_hold
+STAGE_SCRIPT_5_1_global_route = global_route
+STAGE_SCRIPT_5_2_detail_route = detail_route
+STAGE_SCRIPT_5_3_antenna = antenna
+STAGE_SCRIPT_5_4_fill = fill
+STAGE_SCRIPT_6_1_eco = eco
+STAGE_SCRIPT_6_final = final
 
 STAGE_INPUT_2_1_floorplan = $(FLOW_BUILD)/1_synth.v
 STAGE_INPUT_2_2_pins = $(FLOW_BUILD)/2_1_floorplan.odb
@@ -25,13 +36,22 @@ STAGE_INPUT_2_4_scan_insert = $(FLOW_BUILD)/2_3_power_grid.odb
 STAGE_INPUT_3_1_global_place = $(FLOW_BUILD)/2_4_scan_insert.odb
 STAGE_INPUT_3_2_scan_stitch = $(FLOW_BUILD)/3_1_global_place.odb
 STAGE_INPUT_3_3_place = $(FLOW_BUILD)/3_2_scan_stitch.odb
+STAGE_INPUT_4_1_clock_tree = $(FLOW_BUILD)/3_3_place.odb
+STAGE_INPUT_4_2_shift_hold = $(FLOW_BUILD)/4_1_clock_tree.odb
+STAGE_INPUT_5_1_global_route = $(FLOW_BUILD)/4_2_shift_hold.odb
+STAGE_INPUT_5_2_detail_route = $(FLOW_BUILD)/5_1_global_route.odb
+STAGE_INPUT_5_3_antenna = $(FLOW_BUILD)/5_2_detail_route.odb
+STAGE_INPUT_5_4_fill = $(FLOW_BUILD)/5_3_antenna.odb
+STAGE_INPUT_6_1_eco = $(FLOW_BUILD)/5_4_fill.odb
+STAGE_INPUT_6_final = $(FLOW_BUILD)/6_1_eco.odb
 
 # HASH STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns when
-# its inputs differ, not when they are merely newer.
+# its inputs or its settings differ, not when they are merely newer.
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS)
 	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -43,17 +63,51 @@ $(FLOW_STAMPS)/synth.hash: flow-stamp-check $(RTL_FILES)
 
 .SECONDEXPANSION:
 $(STAGE_STAMPS): $(FLOW_STAMPS)/%.hash: flow-stamp-check $$(STAGE_INPUT_$$*)
-	$(call write_stamp,$(STAGE_INPUT_$*) flow/$(STAGE_SCRIPT_$*).tcl $(FLOW_SETUP) $(SDC_FILES))
+	$(call write_stamp,$(STAGE_INPUT_$*) flow/$(STAGE_SCRIPT_$*).tcl $(FLOW_SETUP) $(SDC_FILES) $(STAGE_HOOKS_$*),$(STAGE_SETTINGS_$*))
 
 
 include tools/tools.mk
 
+# GDS
+# The routed DEF with the kit's cell layouts, merged by KLayout under the kit's layer map. The
+# memory macros have no layout in the kit and stay empty cells.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach master,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/merge_gds.py
+	python3 flow/merge_gds.py --def $(FLOW_BUILD)/6_final.def --top caledonia_seg --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty 'fake.*' \
+	    --out $@ > $(FLOW_BUILD)/6_final_gds.log 2>&1 || { tail -5 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+
+# PICTURES
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
+	STAGE=6_final QT_QPA_PLATFORM=offscreen RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/6_final_picture.log 2>&1
+
+# HAND-OFF VIEWS
+VIEW_CORNER_ss = slow
+VIEW_CORNER_tt = typical
+VIEW_CORNER_ff = fast
+VIEWS = $(VIEW_DIR)/caledonia_seg.gds $(VIEW_DIR)/caledonia_seg.lef \
+    $(foreach corner,ss tt ff,$(VIEW_DIR)/caledonia_seg_$(corner).lib) \
+    $(foreach mode,$(MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc)
+
+$(VIEW_DIR)/caledonia_seg.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-place flow-ci check-floorplan check-floorplan-fails flow-picture flow-report signoff-early equivalence
+.PHONY: flow-synth flow-floorplan flow-place flow-route flow-gds views flow-ir flow-ci check-floorplan check-floorplan-fails flow-picture flow-report signoff-early equivalence
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_3_power_grid.odb
 flow-ci: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-place: $(FLOW_BUILD)/3_3_place.odb
+flow-route: $(FLOW_BUILD)/6_final.odb
+flow-gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+views: $(VIEWS)
+flow-ir: $(FLOW_BUILD)/ir_drop.log
 
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	PLACED_DEF=$(FLOW_BUILD)/3_3_place.def SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v \
@@ -70,11 +124,11 @@ flow-picture: $(FLOW_BUILD)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
-MODES = func shift capture mbist tap
+REPORT_STAGE = 6_final
 
-flow-report: $(FLOW_BUILD)/3_3_place.odb
+flow-report: $(FLOW_BUILD)/$(REPORT_STAGE).odb
 	for mode in $(MODES); do \
-	    MODE=$$mode RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) taskset -c 0-7 openroad -exit -no_init -threads 8 \
+	    STAGE=$(REPORT_STAGE) MODE=$$mode RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) taskset -c 0-7 openroad -exit -no_init -threads 8 \
 	        flow/report_modes.tcl > $(FLOW_BUILD)/report_$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_$$mode.log; exit 1; }; \
 	    grep -E '^mode ' $(FLOW_BUILD)/report_$$mode.log; \
 	done

@@ -28,16 +28,13 @@ proc clock_of {iterm} {
     }
 }
 
-# Where a D pin is fed from a flop of another clock or from a port, the flop is a synchronizer's first stage.
-proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    if {[llength [$net getBTerms]]} { return 1 }
-    set driver [$net getFirstOutput]
-    if {$driver in {NULL ""}} { return 0 }
-    set source [$driver getInst]
-    if {![[$source getMaster] isSequential] || [[$source getMaster] isBlock]} { return 0 }
-    return [expr {[clock_of [$source findITerm CLK]] ne $domain}]
+# SYNCHRONIZER STAGES
+# Every synchronizer sits behind a wrapper whose register is named stage. Its stages stay
+# together in a chain, first to last, so that a first stage feeds its own next stage and
+# nothing else, and no chain ends on one.
+proc synchronizer_of {name} {
+    if {[regexp {^(.*sync)\.stage\\?\[([0-9]+)\\?\]} $name -> prefix stage]} { return [list $prefix $stage] }
+    return {}
 }
 
 # SCAN FLOPS
@@ -57,32 +54,64 @@ foreach inst [$block getInsts] {
     set core_clock [expr {[lindex $domain 0] eq "clk"}]
     lappend flops [list $inst [lindex $location 0] [lindex $location 1] [lindex $domain 0] $core_clock]
 }
+set total [llength $flops]
+
+# UNITS
+# A unit is one flop, or the stages of one synchronizer in order, placed where its first
+# stage is.
+set units {}
+set stages_of [dict create]
+foreach entry $flops {
+    set synchronizer [synchronizer_of [[lindex $entry 0] getName]]
+    if {$synchronizer eq ""} {
+        lappend units [list $entry]
+    } else {
+        dict lappend stages_of [lindex $synchronizer 0] [list [lindex $synchronizer 1] $entry]
+    }
+}
+dict for {prefix stages} $stages_of {
+    lappend units [lmap stage [lsort -integer -index 0 $stages] { lindex $stage 1 }]
+}
+proc unit_field {unit index} { lindex $unit 0 $index }
 
 # CHAIN ORDER
-# Flops are cut by height into sixteen bands of equal count. Each chain runs east along the
-# upper half of its band and back west along the lower half, so both ends lie near the scan
-# pins on the west edge.
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
+# Units are cut by height into sixteen bands of equal flop count. In each band the register
+# port and TAP flops come first, at the west end near the scan pins; the core clock's flops
+# then run east along the upper half of the band and back west along the lower half. Each
+# chain therefore ends on a core flop, the clock that times scan_out outside shift, and
+# changes clock at most twice.
+set units [lsort -command {apply {{a b} { expr {[lindex $a 0 2] - [lindex $b 0 2]} }}} $units]
 set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band [lrange $flops $first $last]
-    set half [expr {[llength $band] / 2}]
-    # Flops of the register port and TAP clocks lie at the west end: they open the chain on the
-    # way out and close it on the way back, so it changes clock at most twice for each.
-    set lower [lsort -integer -decreasing -index 4 [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]]
-    set upper [lsort -integer -index 4 [lsort -integer -index 1 [lrange $band $half end]]]
-    set order [concat $upper $lower]
+set band {}
+set band_flops 0
+set placed_flops 0
+set chain 0
+foreach unit $units {
+    lappend band $unit
+    incr band_flops [llength $unit]
+    incr placed_flops [llength $unit]
+    if {$placed_flops >= ($chain + 1) * $total / $chain_count || $placed_flops == $total} {
+        set other [lsearch -all -inline -index {0 4} -integer $band 0]
+        set core [lsearch -all -inline -index {0 4} -integer $band 1]
+        set other [lsort -index {0 3} [lsort -integer -index {0 1} $other]]
+        set half [expr {[llength $core] / 2}]
+        set by_height [lsort -command {apply {{a b} { expr {[lindex $a 0 2] - [lindex $b 0 2]} }}} $core]
+        set lower [lsort -decreasing -command {apply {{a b} { expr {[lindex $a 0 1] - [lindex $b 0 1]} }}} [lrange $by_height 0 [expr {$half - 1}]]]
+        set upper [lsort -command {apply {{a b} { expr {[lindex $a 0 1] - [lindex $b 0 1]} }}} [lrange $by_height $half end]]
+        set order [concat $other $upper $lower]
 
-    # No chain ends on a synchronizer's first stage, which would then drive scan_out: the
-    # nearest flop that is none moves to the end.
-    set end [expr {[llength $order] - 1}]
-    while {[first_stage [lindex $order $end 0] [list [lindex $order $end 3] 0]]} { incr end -1 }
-    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
-    lappend chains $order
+        # The chain ends on a single core flop: the nearest one to the end moves there.
+        set end [expr {[llength $order] - 1}]
+        while {[llength [lindex $order $end]] > 1 || ![unit_field [lindex $order $end] 4]} { incr end -1 }
+        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+        lappend chains [concat {*}$order]
+        set band {}
+        set band_flops 0
+        incr chain
+    }
 }
+if {[llength $chains] != $chain_count} { error "cut [llength $chains] chains, not $chain_count" }
 
 # STITCHING
 proc port_net {name} {

@@ -7,15 +7,25 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
 # CORNERS
-# The macros have one typical view, which serves both corners under the SDC's wider derate.
-define_corners slow fast
-foreach lib [concat [corner_libraries SS] $macro_libraries] { read_liberty -corner slow $lib }
-foreach lib [concat [corner_libraries FF] $macro_libraries] { read_liberty -corner fast $lib }
+# A session loads the slow and fast corners, or those that CORNERS names. The macros have one
+# typical view, which serves every corner under the SDC's wider derate.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set corner_libraries_of {slow SS typical TT fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat [corner_libraries [dict get $corner_libraries_of $corner]] $macro_libraries] {
+        read_liberty -corner $corner $lib
+    }
+}
 
-proc load_stage {name} {
+# After the clock tree the constraints are read with clock_tree_built set, so clocks are
+# propagated and port budgets count from the registers' mean clock arrival. A stage reads the
+# flow's constraints unless it names a mode.
+proc load_stage {name {clocks ideal} {constraints flow}} {
     global result_dir
     read_db $result_dir/$name.odb
-    read_sdc constraints/flow.sdc
+    if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
+    read_sdc constraints/$constraints.sdc
     set_wire_values
 }
 
@@ -44,9 +54,18 @@ proc set_wire_values {} {
 proc check_design {placed} {
     with_output_to_variable setup_report { check_setup -unconstrained_endpoints -verbose }
     puts $setup_report
-    if {[regexp {unconstrained endpoint} $setup_report]} { error "unconstrained endpoints" }
-
+    # Inputs that the logic leaves unread (pld_tkeep, pld_tlast, the byte bits of reg_addr) are
+    # listed too once their delays count from a reference pin; they end no path.
     set block [ord::get_db_block]
+    set unconstrained 0
+    foreach line [split $setup_report \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} continue
+        incr unconstrained
+    }
+    if {$unconstrained} { error "$unconstrained unconstrained endpoints" }
+
     set core [$block getCoreArea]
     set macros {}
     foreach inst [$block getInsts] {
@@ -79,4 +98,51 @@ proc check_design {placed} {
     set grid_only [expr {$placed ? {} : {-floorplanning}}]
     check_power_grid -net VDD {*}$grid_only
     check_power_grid -net VSS {*}$grid_only
+}
+
+# STAGE SETTINGS
+# A stage takes further options from the environment, under ORFS's names (CTS_ARGS and the
+# like), so a router's own settings stay with the tools.
+proc stage_options {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : {}}
+}
+
+# CLOCK LATENCY
+# Latency at every rising-edge register and macro clock pin of a clock at a corner, midway
+# between early and late. Clock gates lead their registers by design and are left out.
+proc clock_latencies {clock corner} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} continue
+        dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+    return $latencies
+}
+
+proc mean_latency {clock corner} {
+    set values [dict values [clock_latencies $clock $corner]]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc report_clock_spread {clock} {
+    foreach corner $::corners {
+        set latencies [lsort -real -stride 2 -index 1 [clock_latencies $clock $corner]]
+        lassign [lrange $latencies 0 1] earliest low
+        lassign [lrange $latencies end-1 end] latest high
+        puts [format "clock spread %s %s: %d pins, latency %.1f to %.1f ps, spread %.1f ps" \
+            $clock $corner [expr {[llength $latencies] / 2}] $low $high [expr {$high - $low}]]
+        puts "  earliest $earliest"
+        puts "  latest $latest"
+    }
+}
+
+# SLACK BY CORNER
+proc report_corners {} {
+    foreach corner $::corners {
+        puts [format "corner %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner]]
+    }
 }

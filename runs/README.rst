@@ -34,3 +34,30 @@ record says otherwise. A record of each run that decided something is beside thi
      -
      -
      - 19,843
+   * - r02, first route
+     - work tree
+     - GDS, sign-off of the layout
+     - +73 (sign-off)
+     - 0
+     - -118 (``shift``, SS); +3.6 elsewhere
+     - 0 (428 gcell edges over the adjusted capacity)
+     - 0
+     - 23,188
+   * - r03, M8 and M9 straps
+     - work tree
+     - clock tree, static IR estimate
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04, shift clocks balanced
+     - work tree
+     - GDS, sign-off slack, electrical, clocks (all pass)
+     - +54 (sign-off)
+     - 0
+     - +6.5 (FF, every mode)
+     - 0 (456 gcell edges over the adjusted capacity)
+     - 0
+     - 23,209

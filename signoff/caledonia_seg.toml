@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/3_3_place.def"
+def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # MODES
@@ -50,35 +50,59 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # POWER
 # Each rail is fed under its own bumps of the 50 um checkerboard: three points along each of
-# the two M9 straps of that rail under the bump.
+# the four M9 straps of the rail that lie under the 20 um bump.
 [power]
 sources.VDD = [
-    ["M9", 22.78, 18.08], ["M9", 22.78, 26.08], ["M9", 22.78, 34.08], ["M9", 32.78, 18.08],
-    ["M9", 32.78, 26.08], ["M9", 32.78, 34.08], ["M9", 72.78, 68.08], ["M9", 72.78, 76.08],
-    ["M9", 72.78, 84.08], ["M9", 82.78, 68.08], ["M9", 82.78, 76.08], ["M9", 82.78, 84.08],
-    ["M9", 122.78, 18.08], ["M9", 122.78, 26.08], ["M9", 122.78, 34.08], ["M9", 132.78, 18.08],
-    ["M9", 132.78, 26.08], ["M9", 132.78, 34.08], ["M9", 172.78, 68.08], ["M9", 172.78, 76.08],
-    ["M9", 172.78, 84.08], ["M9", 182.78, 68.08], ["M9", 182.78, 76.08], ["M9", 182.78, 84.08],
-    ["M9", 222.78, 18.08], ["M9", 222.78, 26.08], ["M9", 222.78, 34.08], ["M9", 232.78, 18.08],
-    ["M9", 232.78, 26.08], ["M9", 232.78, 34.08], ["M9", 272.78, 68.08], ["M9", 272.78, 76.08],
-    ["M9", 272.78, 84.08], ["M9", 282.78, 68.08], ["M9", 282.78, 76.08], ["M9", 282.78, 84.08],
-    ["M9", 322.78, 18.08], ["M9", 322.78, 26.08], ["M9", 322.78, 34.08], ["M9", 332.78, 18.08],
-    ["M9", 332.78, 26.08], ["M9", 332.78, 34.08], ["M9", 372.78, 68.08], ["M9", 372.78, 76.08],
-    ["M9", 372.78, 84.08], ["M9", 382.78, 68.08], ["M9", 382.78, 76.08], ["M9", 382.78, 84.08],
+    ["M9", 17.33, 18.08], ["M9", 17.33, 26.08], ["M9", 17.33, 34.08], ["M9", 22.33, 18.08],
+    ["M9", 22.33, 26.08], ["M9", 22.33, 34.08], ["M9", 27.33, 18.08], ["M9", 27.33, 26.08],
+    ["M9", 27.33, 34.08], ["M9", 32.33, 18.08], ["M9", 32.33, 26.08], ["M9", 32.33, 34.08],
+    ["M9", 117.33, 18.08], ["M9", 117.33, 26.08], ["M9", 117.33, 34.08], ["M9", 122.33, 18.08],
+    ["M9", 122.33, 26.08], ["M9", 122.33, 34.08], ["M9", 127.33, 18.08], ["M9", 127.33, 26.08],
+    ["M9", 127.33, 34.08], ["M9", 132.33, 18.08], ["M9", 132.33, 26.08], ["M9", 132.33, 34.08],
+    ["M9", 217.33, 18.08], ["M9", 217.33, 26.08], ["M9", 217.33, 34.08], ["M9", 222.33, 18.08],
+    ["M9", 222.33, 26.08], ["M9", 222.33, 34.08], ["M9", 227.33, 18.08], ["M9", 227.33, 26.08],
+    ["M9", 227.33, 34.08], ["M9", 232.33, 18.08], ["M9", 232.33, 26.08], ["M9", 232.33, 34.08],
+    ["M9", 317.33, 18.08], ["M9", 317.33, 26.08], ["M9", 317.33, 34.08], ["M9", 322.33, 18.08],
+    ["M9", 322.33, 26.08], ["M9", 322.33, 34.08], ["M9", 327.33, 18.08], ["M9", 327.33, 26.08],
+    ["M9", 327.33, 34.08], ["M9", 332.33, 18.08], ["M9", 332.33, 26.08], ["M9", 332.33, 34.08],
+    ["M9", 67.33, 68.08], ["M9", 67.33, 76.08], ["M9", 67.33, 84.08], ["M9", 72.33, 68.08],
+    ["M9", 72.33, 76.08], ["M9", 72.33, 84.08], ["M9", 77.33, 68.08], ["M9", 77.33, 76.08],
+    ["M9", 77.33, 84.08], ["M9", 82.33, 68.08], ["M9", 82.33, 76.08], ["M9", 82.33, 84.08],
+    ["M9", 167.33, 68.08], ["M9", 167.33, 76.08], ["M9", 167.33, 84.08], ["M9", 172.33, 68.08],
+    ["M9", 172.33, 76.08], ["M9", 172.33, 84.08], ["M9", 177.33, 68.08], ["M9", 177.33, 76.08],
+    ["M9", 177.33, 84.08], ["M9", 182.33, 68.08], ["M9", 182.33, 76.08], ["M9", 182.33, 84.08],
+    ["M9", 267.33, 68.08], ["M9", 267.33, 76.08], ["M9", 267.33, 84.08], ["M9", 272.33, 68.08],
+    ["M9", 272.33, 76.08], ["M9", 272.33, 84.08], ["M9", 277.33, 68.08], ["M9", 277.33, 76.08],
+    ["M9", 277.33, 84.08], ["M9", 282.33, 68.08], ["M9", 282.33, 76.08], ["M9", 282.33, 84.08],
+    ["M9", 367.33, 68.08], ["M9", 367.33, 76.08], ["M9", 367.33, 84.08], ["M9", 372.33, 68.08],
+    ["M9", 372.33, 76.08], ["M9", 372.33, 84.08], ["M9", 377.33, 68.08], ["M9", 377.33, 76.08],
+    ["M9", 377.33, 84.08], ["M9", 382.33, 68.08], ["M9", 382.33, 76.08], ["M9", 382.33, 84.08],
 ]
 sources.VSS = [
-    ["M9", 17.78, 68.08], ["M9", 17.78, 76.08], ["M9", 17.78, 84.08], ["M9", 27.78, 68.08],
-    ["M9", 27.78, 76.08], ["M9", 27.78, 84.08], ["M9", 67.78, 18.08], ["M9", 67.78, 26.08],
-    ["M9", 67.78, 34.08], ["M9", 77.78, 18.08], ["M9", 77.78, 26.08], ["M9", 77.78, 34.08],
-    ["M9", 117.78, 68.08], ["M9", 117.78, 76.08], ["M9", 117.78, 84.08], ["M9", 127.78, 68.08],
-    ["M9", 127.78, 76.08], ["M9", 127.78, 84.08], ["M9", 167.78, 18.08], ["M9", 167.78, 26.08],
-    ["M9", 167.78, 34.08], ["M9", 177.78, 18.08], ["M9", 177.78, 26.08], ["M9", 177.78, 34.08],
-    ["M9", 217.78, 68.08], ["M9", 217.78, 76.08], ["M9", 217.78, 84.08], ["M9", 227.78, 68.08],
-    ["M9", 227.78, 76.08], ["M9", 227.78, 84.08], ["M9", 267.78, 18.08], ["M9", 267.78, 26.08],
-    ["M9", 267.78, 34.08], ["M9", 277.78, 18.08], ["M9", 277.78, 26.08], ["M9", 277.78, 34.08],
-    ["M9", 317.78, 68.08], ["M9", 317.78, 76.08], ["M9", 317.78, 84.08], ["M9", 327.78, 68.08],
-    ["M9", 327.78, 76.08], ["M9", 327.78, 84.08], ["M9", 367.78, 18.08], ["M9", 367.78, 26.08],
-    ["M9", 367.78, 34.08], ["M9", 377.78, 18.08], ["M9", 377.78, 26.08], ["M9", 377.78, 34.08],
+    ["M9", 69.83, 18.08], ["M9", 69.83, 26.08], ["M9", 69.83, 34.08], ["M9", 74.83, 18.08],
+    ["M9", 74.83, 26.08], ["M9", 74.83, 34.08], ["M9", 79.83, 18.08], ["M9", 79.83, 26.08],
+    ["M9", 79.83, 34.08], ["M9", 84.83, 18.08], ["M9", 84.83, 26.08], ["M9", 84.83, 34.08],
+    ["M9", 169.83, 18.08], ["M9", 169.83, 26.08], ["M9", 169.83, 34.08], ["M9", 174.83, 18.08],
+    ["M9", 174.83, 26.08], ["M9", 174.83, 34.08], ["M9", 179.83, 18.08], ["M9", 179.83, 26.08],
+    ["M9", 179.83, 34.08], ["M9", 184.83, 18.08], ["M9", 184.83, 26.08], ["M9", 184.83, 34.08],
+    ["M9", 269.83, 18.08], ["M9", 269.83, 26.08], ["M9", 269.83, 34.08], ["M9", 274.83, 18.08],
+    ["M9", 274.83, 26.08], ["M9", 274.83, 34.08], ["M9", 279.83, 18.08], ["M9", 279.83, 26.08],
+    ["M9", 279.83, 34.08], ["M9", 284.83, 18.08], ["M9", 284.83, 26.08], ["M9", 284.83, 34.08],
+    ["M9", 369.83, 18.08], ["M9", 369.83, 26.08], ["M9", 369.83, 34.08], ["M9", 374.83, 18.08],
+    ["M9", 374.83, 26.08], ["M9", 374.83, 34.08], ["M9", 379.83, 18.08], ["M9", 379.83, 26.08],
+    ["M9", 379.83, 34.08], ["M9", 384.83, 18.08], ["M9", 384.83, 26.08], ["M9", 384.83, 34.08],
+    ["M9", 19.83, 68.08], ["M9", 19.83, 76.08], ["M9", 19.83, 84.08], ["M9", 24.83, 68.08],
+    ["M9", 24.83, 76.08], ["M9", 24.83, 84.08], ["M9", 29.83, 68.08], ["M9", 29.83, 76.08],
+    ["M9", 29.83, 84.08], ["M9", 34.83, 68.08], ["M9", 34.83, 76.08], ["M9", 34.83, 84.08],
+    ["M9", 119.83, 68.08], ["M9", 119.83, 76.08], ["M9", 119.83, 84.08], ["M9", 124.83, 68.08],
+    ["M9", 124.83, 76.08], ["M9", 124.83, 84.08], ["M9", 129.83, 68.08], ["M9", 129.83, 76.08],
+    ["M9", 129.83, 84.08], ["M9", 134.83, 68.08], ["M9", 134.83, 76.08], ["M9", 134.83, 84.08],
+    ["M9", 219.83, 68.08], ["M9", 219.83, 76.08], ["M9", 219.83, 84.08], ["M9", 224.83, 68.08],
+    ["M9", 224.83, 76.08], ["M9", 224.83, 84.08], ["M9", 229.83, 68.08], ["M9", 229.83, 76.08],
+    ["M9", 229.83, 84.08], ["M9", 234.83, 68.08], ["M9", 234.83, 76.08], ["M9", 234.83, 84.08],
+    ["M9", 319.83, 68.08], ["M9", 319.83, 76.08], ["M9", 319.83, 84.08], ["M9", 324.83, 68.08],
+    ["M9", 324.83, 76.08], ["M9", 324.83, 84.08], ["M9", 329.83, 68.08], ["M9", 329.83, 76.08],
+    ["M9", 329.83, 84.08], ["M9", 334.83, 68.08], ["M9", 334.83, 76.08], ["M9", 334.83, 84.08],
 ]
 
 # SCAN
@@ -89,6 +113,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["pld_tkeep", "pld_tlast", "reg_addr[0]", "reg_addr[1]"]
+reason = "the packet length gives the payload bytes, so tkeep and tlast of the payload stream are not read; registers are 32-bit aligned"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to another"
@@ -97,14 +126,18 @@ reason = "lockup latches where a scan chain passes from one clock to another"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, through a three-stage synchronizer of plain flops"
+reason = "core reset, through a three-stage synchronizer of plain flops; no mode bypasses it"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
-reason = "register port reset, through a three-stage synchronizer of plain flops"
+reason = "register port reset, through a three-stage synchronizer of plain flops; no mode bypasses it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.tdo"]
+reason = "asynchronous TAP reset, as IEEE 1149.1 requires; the tdo flop loads 0 outside the shift states, so its release changes nothing"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +157,7 @@ reason = "command fields held stable from the request until the acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.core_ack", "u_reg_port.core_busy", "u_core_reset_sync.*"]
+from = ["u_reg_port.core_ack", "u_reg_port.core_busy", "functional_rst_n"]
 reason = "acknowledge, busy and core-active levels back to the register clock"
 
 [[crossing]]
@@ -134,8 +167,13 @@ reason = "read data held from the command's end until the next command"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_ctrl"]
+from = ["u_tap.mbist_ctrl[0]"]
 reason = "BIST start level from the TAP into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_ctrl"]
+reason = "macro mask, held in MBIST_CTRL and taken on the synchronized start edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -179,3 +217,15 @@ needs = ["build/flow/3_3_place.def", "build/flow/1_synth.v", "build/flow/scan_ch
 patch = "tests/faults/xcheck_rdreq_last_unreset.patch"
 command = "make xcheck-rtl"
 says = "unknown control output"
+
+[[fault]]
+patch = "tests/faults/context_freed_before_last_read.patch"
+fails = "bench:run/test=gather"
+
+[[fault]]
+patch = "tests/faults/bist_hold_released_at_run_end.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/output_valid_kept_through_reset.patch"
+fails = "bench:run/test=resets,seed=1"
