@@ -15,9 +15,12 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.hash
 	sh tools/check_log.sh $(FLOW_BUILD)/synth.log
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own. The router's own
+# options and hook scripts reach a stage under ORFS's variable names.
+STAGE_SETTINGS_4_1_clock_tree = CTS_ARGS="-max_skew 50"
+
 $(STAGE_DATABASES): $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.hash
-	RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/$(STAGE_SCRIPT_$*).tcl \
+	$(STAGE_SETTINGS_$*) RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/$(STAGE_SCRIPT_$*).tcl \
 	    > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }
 	sh tools/check_log.sh $(FLOW_BUILD)/$*.log
 
@@ -41,3 +44,31 @@ $(EQUIVALENCE_DIR)/pass: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -30 eqcheck.log; exit 1; }
 	touch $@
+
+# HAND-OFF VIEWS
+# Each Liberty view and its parasitics come from a session with that one corner loaded.
+VIEW_SESSION = VIEW_DIR=$(VIEW_DIR) RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/views.tcl
+
+$(VIEW_DIR)/caledonia_seg.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP)
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW=abstract $(VIEW_SESSION) > $(VIEW_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEW_DIR)/caledonia_seg_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP) $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW=timing CORNERS=$(VIEW_CORNER_$*) $(VIEW_SESSION) > $(VIEW_DIR)/logs/timing_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/logs/timing_$*.log; exit 1; }
+	sh tools/check_log.sh $(VIEW_DIR)/logs/timing_$*.log
+
+$(VIEW_DIR)/caledonia_seg_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP) $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW=mode MODE=$* $(VIEW_SESSION) > $(VIEW_DIR)/logs/mode_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/mode_$*.log; exit 1; }
+	sh tools/check_log.sh $(VIEW_DIR)/logs/mode_$*.log
+
+# STATIC IR DROP
+# Estimated power at the typical corner on the placed block with its clock tree, fed at the
+# sign-off configuration's bump points.
+$(FLOW_BUILD)/ir_drop.log: $(FLOW_BUILD)/4_1_clock_tree.odb flow/ir_drop.tcl $(FLOW_SETUP) signoff/caledonia_seg.toml
+	IR_STAGE=4_1_clock_tree CORNERS=typical RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) \
+	    -exit flow/ir_drop.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $@
