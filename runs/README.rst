@@ -26,7 +26,7 @@ record says otherwise. A record of each run that decided something is beside thi
      -
      - 20,954
    * - r01, ``NUM_CONTEXTS`` 4
-     - this commit
+     - cad7897
      - synthesis
      - +2 (estimate)
      -
@@ -35,7 +35,7 @@ record says otherwise. A record of each run that decided something is beside thi
      -
      - 19,843
    * - r02, first route
-     - work tree
+     - 54b67e7, with the earlier stitching
      - GDS, sign-off of the layout
      - +73 (sign-off)
      - 0
@@ -44,7 +44,7 @@ record says otherwise. A record of each run that decided something is beside thi
      - 0
      - 23,188
    * - r03, M8 and M9 straps
-     - work tree
+     - 54b67e7, with the earlier stitching
      - clock tree, static IR estimate
      -
      -
@@ -53,11 +53,20 @@ record says otherwise. A record of each run that decided something is beside thi
      -
      -
    * - r04, shift clocks balanced
-     - work tree
+     - 54b67e7, with the earlier stitching
      - GDS, sign-off slack, electrical, clocks (all pass)
      - +54 (sign-off)
      - 0
      - +6.5 (FF, every mode)
      - 0 (456 gcell edges over the adjusted capacity)
      - 0
+     - 23,209
+   * - r05, first whole sign-off
+     - 54b67e7, with the earlier stitching
+     - whole sign-off, stopped before the last timing audits
+     - met in ``func`` and every other mode at SS
+     - 0
+     - -118 (``shift``, the r02 hold miss)
+     - 0
+     - 0 (router); DRC deck clean
      - 23,209
