@@ -36,9 +36,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACROS
 # The SRAMs' supply pins are M4 bars along their width; the core's M5 straps cross them and
 # drop vias onto them.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -orient {R0 R180 MX MY} -halo {2 2 2 2}
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_masters fakeregfile_128x64] \
+    -voltage_domains CORE -orient {R0 R180 MX MY} -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# REQUEST QUEUE REGFILES
+# The three regfiles draw 9 mW within 40 um under the request pins, and the core's M5 straps
+# cross each only once a net, which left the worst static drop of the block at their pins.
+# Each gets M5 straps of its own every 1.08 um, tied to the core's M6.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -orient {R0 R180 MX MY} -halo {2 2 2 2}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -176,6 +176,12 @@ from = ["u_tap.mbist_ctrl"]
 reason = "macro mask, held in MBIST_CTRL and taken on the synchronized start edge"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tap.mbist_ctrl"]
+modes = ["capture"]
+reason = "in scan capture scan_mode blocks the BIST start, so the mask register never loads and nothing qualifies it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.running", "u_mbist.done"]
 reason = "BIST status levels into the TAP clock"
