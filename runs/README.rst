@@ -70,3 +70,12 @@ record says otherwise. A record of each run that decided something is beside thi
      - 0
      - 0 (router); DRC deck clean
      - 23,209
+   * - r06, regfile M5 straps
+     - e804dff
+     - GDS, sign-off power and IR
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
