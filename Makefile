@@ -15,7 +15,7 @@ signoff: flow-gds xcheck-rtl
 	signoff run signoff/caledonia_seg.toml
 
 signoff-ci:
-	signoff run signoff/caledonia_seg.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 bench:
 	signoff run signoff/caledonia_seg.toml --only design,bench --out build/signoff-bench
