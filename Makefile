@@ -11,8 +11,14 @@ all: flow-place
 
 # SIGN-OFF
 .PHONY: signoff signoff-ci bench
-signoff: flow-gds xcheck-rtl
-	signoff run signoff/caledonia_seg.toml
+# The sign-off command and the project's own checks all run, and the target fails if any
+# of them failed.
+signoff: flow-gds
+	@status=0; \
+	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/caledonia_seg.toml || status=1; \
+	exit $$status
 
 signoff-ci:
 	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci

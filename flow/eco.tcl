@@ -17,10 +17,10 @@ report_corners
 
 # HOLD ENDPOINTS
 # Sign-off extracts the block again and reads hold up to a few picoseconds below this
-# extraction (a scan input at +3 ps here read -0.04 ps there), so every endpoint under 8 ps of
-# hold slack at either corner takes one buffer before its pin, where setup has 40 ps to spare
-# at the slow corner.
-set hold_margin 8
+# extraction (a scan input at +3 ps here read -0.04 ps there, and a payload input at over
+# 8 ps here read -0.002 ps there), so every endpoint under 12 ps of hold slack at either
+# corner takes one buffer before its pin, where setup has 40 ps to spare at the slow corner.
+set hold_margin 12
 set endpoints {}
 foreach corner $corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
