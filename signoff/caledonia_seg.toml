@@ -194,8 +194,8 @@ reason = "pass bits settled before done passes its synchronizer, and read only a
 # OWN CHECKS
 [[fault]]
 name = "scan_flop_skipped"
-build = "tclsh tests/faults/scan_flop_skipped.tcl build/flow/scan_chains.txt build/flow/3_3_place.v build/own/faults/scan_flop_skipped.v"
-command = "make scan-shift SIGNOFF_NETLIST=build/own/faults/scan_flop_skipped.v"
+build = "tclsh tests/faults/scan_flop_skipped.tcl build/flow/scan_chains.txt build/flow/3_3_place.v build/flow/3_3_place.v"
+command = "make scan-shift SIGNOFF_NETLIST=build/flow/3_3_place.v"
 says = "FAIL chain 7"
 needs = ["build/flow/3_3_place.v", "build/flow/scan_chains.txt"]
 
@@ -207,15 +207,15 @@ needs = ["build/flow/3_3_place.v"]
 
 [[fault]]
 name = "tdo_reset_lost"
-build = "tclsh tests/faults/tdo_reset_lost.tcl build/flow/3_3_place.v build/own/faults/tdo_reset_lost.v"
-command = "make xcheck-netlist SIGNOFF_NETLIST=build/own/faults/tdo_reset_lost.v"
+build = "tclsh tests/faults/tdo_reset_lost.tcl build/flow/3_3_place.v build/flow/3_3_place.v"
+command = "make xcheck-netlist SIGNOFF_NETLIST=build/flow/3_3_place.v"
 says = "unknown control output"
 needs = ["build/flow/3_3_place.v"]
 
 [[fault]]
 name = "slvt_swapped"
-build = "tclsh tests/faults/slvt_swapped.tcl build/flow/3_3_place.def build/own/faults/slvt_swapped.def"
-command = "make check-targets SIGNOFF_DEF=build/own/faults/slvt_swapped.def"
+build = "tclsh tests/faults/slvt_swapped.tcl build/flow/3_3_place.def build/flow/3_3_place.def"
+command = "make check-targets SIGNOFF_DEF=build/flow/3_3_place.def"
 says = "FAIL SLVT share of cells"
 needs = ["build/flow/3_3_place.def", "build/flow/1_synth.v", "build/flow/scan_chains.txt"]
 
