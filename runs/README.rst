@@ -79,3 +79,21 @@ record says otherwise. A record of each run that decided something is beside thi
      - 0
      - 0 (router)
      -
+   * - r07, second whole sign-off
+     - 8c55669
+     - whole sign-off (FAIL: crossings, slack, ir, faults, record)
+     - +21.1
+     - 0
+     - -0.002 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,645 cells; die 45,253
+   * - r08, regfile grid and 12 ps hold margin
+     - 948ac4d
+     - GDS; sign-off slack, electrical, power, ir, routing; own checks
+     - +21.8
+     - 0
+     - +3.6
+     - 0
+     - 0 (router)
+     - 
