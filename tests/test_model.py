@@ -16,7 +16,7 @@ CASES = ROOT / "tests" / "cases"
 KINDS = [model.SEND, model.SEND_IMMEDIATE, model.WRITE, model.WRITE_IMMEDIATE]
 
 
-# HELPERS
+# FUNCTIONS
 
 def pattern_memory(address, length):
     return bytes((address + i) * 7 & 0xFF for i in range(length))

@@ -142,7 +142,7 @@ var
   out_sequence : array [Qp] of Sequence;
   out_index : array [Qp] of Progress;
 
--- HELPERS
+-- FUNCTIONS
 
 function ReadsOf(count : ListLength; index : PacketIndex) : ReadCount;
 begin
