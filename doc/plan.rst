@@ -304,8 +304,8 @@ engine to the north and the MAC transmit pipeline to the south.
        ``u_av_ram`` flush with the north edge
      -
    * - control, about 90 um
-     - request queue macros under the ``req_*`` pins, intake, contexts, segmenter,
-       gather walker
+     - request queue macros below the ``req_*`` pins, between a VDD and a VSS bump,
+       intake, contexts, segmenter, gather walker
      - north edge: ``req_*``, ``rdreq_*``, ``clk``, ``rst_n``
    * - datapath, about 195 um
      - the four staging macros in a row flush with the north edge around two 30 um
@@ -326,8 +326,12 @@ Size
 
 The macros take 11,432 um\ :sup:`2` (five of 1,556, two of 1,404 and three of
 281 um\ :sup:`2`). With 7,000 to 8,500 um\ :sup:`2` of cells at 46% utilization the core
-is about 42,000 um\ :sup:`2`, so the trial core is 420 x 105 um. The outline is fixed at
-RTL freeze from the synthesized area.
+is about 42,000 um\ :sup:`2`, so the trial core was 420 x 105 um.
+
+The outline is fixed at RTL freeze from the synthesized netlist: 8,679 um\ :sup:`2` of
+cells and the macros, 20,111 um\ :sup:`2` in all, fill 45.9% of a core of
+420.012 x 104.22 um (386 rows, 43,774 um\ :sup:`2`). The die adds 1.08 um on each side,
+422.172 x 106.38 um or 44,910 um\ :sup:`2`.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -373,7 +377,7 @@ Power grid
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also
 reach the macros' M4 supply pins, and M7, M8 and M9 straps up to the bumps. The bumps
 form a 50 um array over the block with VDD and VSS alternating in a checkerboard, the
-first centre 25 um in from the south-west core corner. A 420 x 105 um core holds two
+first centre 25 um in from the south-west core corner. A 420 x 104 um core holds two
 rows of eight, so each rail has eight bumps and each bump serves about
 5,500 um\ :sup:`2`. IR analysis feeds each rail at points on the M9 straps under its
 bumps.
@@ -383,3 +387,10 @@ current, so it is checked as 2.4% at the measured load of the workload run
 (back-to-back 4,096-byte WRITEs, all payload banks active), with each macro drawing
 3 mW. The datapath region runs at about 1.5 W/mm\ :sup:`2`, so the M8 and M9 straps are
 sized for the current of one bump and the drop is estimated at the floorplan.
+
+The sign-off configuration adds its 3 mW to each macro's own Liberty power, so the
+request-queue regfiles (two clock pins, 5.8 mW in Liberty at the workload) are charged
+8.8 mW each and the other macros about 6 mW. The three regfiles are then the densest load
+of the block. They get their own M5, M6 and M7 straps down from the M8 straps, and stand
+between the VDD bump at x 175 um and the VSS bump at x 225 um of the upper row, so that
+neither rail carries their current far on M8 and M9.

@@ -5,10 +5,11 @@ link_design caledonia_seg
 read_sdc constraints/flow.sdc
 
 # OUTLINE
-# Trial core of 420 x 105 um, to be fixed at RTL freeze from 46% utilization.
+# Fixed at RTL freeze: the synthesized cells and macros (20,111 um2) fill 45.9% of a core of
+# 420.012 x 104.22 um, 386 rows.
 set margin 1.08
 set core_width 420.012
-set core_height 105.03
+set core_height 104.22
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -35,9 +36,13 @@ proc put_macro {master pattern x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set ram_height 46.8
-# Flush macros stand one M4 track below the core edge, where their pins land on tracks.
-set north [expr {$core_height - $ram_height - 0.03}]
+# Flush macros stand just below the core edge, with their origin on the 48 nm grid of the M4
+# tracks, where their pins land on tracks.
+proc flush_north {height} {
+    global core_height margin
+    expr {floor(($core_height + $margin - $height - 0.03) / 0.048 + 1e-6) * 0.048 - $margin}
+}
+set north [flush_north 46.8]
 
 # Configuration memories: QP context and gather entries face each other over a shared channel
 # at the south edge; the address vectors stand at the north edge, pins towards control.
@@ -45,13 +50,15 @@ put_macro fakeram_256x128 *u_qpc_ram* 47.0 0 MY
 put_macro fakeram_256x128 *u_sge_ram* 83.72 0 R0
 put_macro fakeram7_64x256 *u_av_ram* 114.5 $north MY
 
-# Request queue under the req_* pins: rq0 and rq1 face each other, rq2 stands behind rq1.
+# Request queue below the req_* pins: rq0 and rq1 face each other, rq2 stands behind rq1.
+# The regfiles draw the densest current of the block, so the group is centred between the
+# VDD bump at x 175 um and the VSS bump at x 225 um of the upper row.
 # The regfiles' dense M4 pins can't be reached where an M5 strap pair runs within a micron of
 # their edge, so each pin edge stands between two pairs of the 5.4 um strap pitch.
-set rq_north [expr {$core_height - 33.6 - 0.03}]
-put_macro fakeregfile_128x64 *u_rq_ram0* 162.0 $rq_north MY
-put_macro fakeregfile_128x64 *u_rq_ram1* 187.356 $rq_north R0
-put_macro fakeregfile_128x64 *u_rq_ram2* 199.996 $rq_north MY
+set rq_north [flush_north 33.6]
+put_macro fakeregfile_128x64 *u_rq_ram0* 172.8 $rq_north MY
+put_macro fakeregfile_128x64 *u_rq_ram1* 198.156 $rq_north R0
+put_macro fakeregfile_128x64 *u_rq_ram2* 210.796 $rq_north MY
 
 # Payload staging: two facing pairs around 30 um channels, the row flush with the north-east corner.
 put_macro fakeram7_64x256 *u_stage_b0_lo* 227.012 $north MY

@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+# M7 straps every 5.4 um a net lift the current of the M6 straps to the bump grid. With one
+# every 10.8 um the VSS drop estimate of run r09 was 2.25%, against 1.99% with 5.4 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 
 # BUMP GRID
 # VDD and VSS bumps alternate on a 50 um checkerboard whose first centre is 25 um from the
@@ -41,14 +43,19 @@ define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_mas
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # REQUEST QUEUE REGFILES
-# The three regfiles draw 9 mW within 40 um under the request pins, and the core's M5 straps
-# cross each only once a net, which left the worst static drop of the block at their pins.
-# Each gets M5 straps of its own every 1.08 um, tied to the core's M6.
+# The three regfiles draw the densest current of the block, and the core's M5 and M7 straps
+# cross each 8.4 um regfile only once a net, which left the worst static drop at their pins.
+# Each gets a stack of its own: M5 every 1.08 um, M6 every 2.7 um and M7 every 2.18 um, down
+# from the M8 straps.
 define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -orient {R0 R180 MX MY} -halo {2 2 2 2}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 check_power_grid -net VDD

@@ -6,6 +6,18 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# OUTLINE
+# Fixed at RTL freeze: a core of 420.012 x 104.22 um in a die of 422.172 x 106.38 um.
+[[goal]]
+figure = "die_area_um2"
+min = 44910.0
+max = 44911.0
+
+[[goal]]
+figure = "core_area_um2"
+min = 43773.0
+max = 43774.0
+
 # MODES
 [[mode]]
 name = "func"
