@@ -11,8 +11,12 @@ set_power_activity -global -activity 0.2
 report_power -corner typical
 
 # MACROS
+# Each macro is charged its own Liberty power and 3 mW on top, as the sign-off configuration
+# charges it.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner typical }
+    if {![[$inst getMaster] isBlock]} continue
+    set own [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + 0.003}] -corner typical
 }
 
 # FEED POINTS
