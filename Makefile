@@ -7,17 +7,19 @@ include model/model.mk
 
 # BUILD
 .PHONY: all
-all: flow-place
+all: flow-gds views
 
 # SIGN-OFF
 .PHONY: signoff signoff-ci bench
 # The sign-off command and the project's own checks all run, and the target fails if any
-# of them failed.
+# of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
+# after a change that moves them.
+SIGNOFF_CORES = 8
 signoff: flow-gds
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/caledonia_seg.toml || status=1; \
+	signoff run signoff/caledonia_seg.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 signoff-ci:
