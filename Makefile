@@ -97,8 +97,10 @@ check-targets:
 
 # CORE CLOCK SKEW AT EACH CORNER
 # The SDC sets no slew limit on clock paths, so clock-pin slew is left to the sign-off command.
-# SIGNOFF_SPEF, once routed, replaces the parasitics estimated from placement.
+# On the routed layout the router's extracted SPEF replaces the parasitics estimated from
+# placement.
 SKEW_CORNERS = SS TT FF
+SIGNOFF_SPEF ?= $(if $(filter %/6_final.def,$(SIGNOFF_DEF)),$(FLOW_BUILD)/6_final.spef)
 
 clock-skew:
 	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }

@@ -90,6 +90,8 @@ if {$tree_cells == 0 || $largest_fanout > 64} {
 result "clock tree" 1 "$tree_cells buffers and inverters, at most $largest_fanout pins on a net ($largest_net)"
 
 # PARASITICS
+# Clocks are propagated first, since the estimate gives ideal clock nets no wires.
+set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "extracted from [file tail $spef_file]"
@@ -99,8 +101,11 @@ if {$spef_file ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
+
+# Parasitics without wire capacitance on the tree would leave its wires out of every latency.
+set wire_cap [[get_nets $largest_net] wire_capacitance [sta::cmd_scene] max]
+if {$wire_cap <= 0} { fail_to_read "the parasitics ($parasitics) give $largest_net no wire capacitance" }
 
 # SKEW
 # Each pin's latency is taken midway between its early and late arrival, so the derates

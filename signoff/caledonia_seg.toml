@@ -232,6 +232,13 @@ says = "FAIL SLVT share of cells"
 needs = ["build/flow/3_3_place.def", "build/flow/1_synth.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "clock_buffer_slowed"
+build = "tclsh tests/faults/clock_buffer_slowed.tcl build/flow/6_final.def build/flow/6_final.def"
+command = "make clock-skew SIGNOFF_DEF=build/flow/6_final.def"
+says = "FAIL skew SS"
+needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+
+[[fault]]
 patch = "tests/faults/xcheck_rdreq_last_unreset.patch"
 command = "make xcheck-rtl"
 says = "unknown control output"
