@@ -20,6 +20,16 @@ Neighbours
 * The send-queue scheduler drives ``req_*`` and sees ``req_ready`` low while the core is
   in reset or held by memory BIST.
 
+Size and supply
+---------------
+
+The die is 422.172 x 106.38 um (44,911 um\ :sup:`2`), and the core lies 1.08 um inside
+it on every side. Signal pins stand on M5 at the north and south edges and on M4 at the
+west edge; signals use M1 to M7. VDD and VSS come in on M9 straps, 1.5 um wide, one for
+each net every 5 um. The block's static drop figures assume chip bumps in a 50 um
+checkerboard over it, VDD and VSS alternating, the first centre a VDD bump 25 um in
+from the south-west corner of the core.
+
 Clocks and resets
 -----------------
 
@@ -38,12 +48,15 @@ Test
 The block's TAP is a sub-TAP of the chip's, with BYPASS, MBIST_CTRL and MBIST_STATUS and
 no IDCODE. ``scan_mode`` and ``scan_en`` are held at 0 in operation. The sixteen scan
 chains, their lengths, order and lockup latches are listed in the scan chain description
-that the flow writes with the netlist. The TAP controller, its instruction register and
-its data registers are not on the chains.
+(``caledonia_seg_chains.txt`` among the views). The TAP controller, its instruction
+register and its data registers are not on the chains, and the description lists them
+with that reason. The TAP's instructions and registers are specified in the interface
+note.
 
 Views
 -----
 
 The hand-off views are the GDS, the LEF, Liberty for the slow, typical and fast
-corners, the scan-inserted netlist, SPEF and the SDC of each mode. ``make views`` builds
-them under ``build/views``. The pin order file lists every pin with its edge and offset.
+corners, the scan-inserted netlist, SPEF for each corner, the SDC of each mode, the pin
+order and the scan chain description. ``make views`` builds them under ``build/views``.
+The pin order file lists every pin with its edge, its offset and its layer.

@@ -92,11 +92,18 @@ VIEW_CORNER_tt = typical
 VIEW_CORNER_ff = fast
 VIEWS = $(VIEW_DIR)/caledonia_seg.gds $(VIEW_DIR)/caledonia_seg.lef \
     $(foreach corner,ss tt ff,$(VIEW_DIR)/caledonia_seg_$(corner).lib) \
-    $(foreach mode,$(MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc)
+    $(foreach mode,$(MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc) \
+    $(VIEW_DIR)/caledonia_seg_chains.txt
 
 $(VIEW_DIR)/caledonia_seg.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# The chain description lists every chain's flops and lockup latches in shift order, and the
+# flops left off the chains with their reason.
+$(VIEW_DIR)/caledonia_seg_chains.txt: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_BUILD)/scan_chains.txt $@
 
 # TARGETS
 .PHONY: flow-synth flow-floorplan flow-place flow-route flow-gds views flow-ir flow-ci check-floorplan check-floorplan-fails flow-picture flow-report signoff-early equivalence
