@@ -65,19 +65,21 @@ named by their ``+test`` argument.
        and hold buffers (53 to 70% full before taps).
      - serious
      - Channels of 30 um; read muxes at the channel mouths.
-     - placement run: channel density (not yet run)
+     - every layout run from r02 on places and routes the channels with no router
+       violation (r10: no DRC marker either); channel density itself is not measured
    * - 8
      - 579 ``pld_*`` pins do not fit over 32 um of channels.
      - serious
      - ``pld_*`` spread over the datapath's whole north edge in bit order, routed over
        the macros on M5 to M7.
-     - floorplan check: pin sides (not yet run)
+     - floorplan check, pin sides: passes in CI and on the final layout (r10)
    * - 9
      - Static IR with 50 um checkerboard bumps drops about 2.7% against the 2.4% check.
      - serious
      - M8 and M9 straps sized for the current of one bump, feed points under each bump,
        drop estimated at the floorplan.
-     - IR at the floorplan, then sign-off ``ir`` (not yet run)
+     - drop estimate (``make flow-ir``), then sign-off ``ir``: 2.93% and 2.71% in r05,
+       2.35% and 2.48% in r08, VDD 1.73% and VSS 1.59% in r09 and r10
    * - 10
      - The staging bypass was lost at the first packet boundary of a streaming message,
        and every later beat took 12 cycles.
@@ -94,12 +96,13 @@ named by their ``+test`` argument.
      - minor
      - Skew is measured over register and macro clock pins; gates are held by the
        gating checks.
-     - skew check ``make clock-skew`` (written; waits for the clock tree)
+     - ``make clock-skew`` on the routed block with its SPEF: 35.9, 25.9 and 23.6 ps at
+       SS, TT and FF (r09, r10)
    * - 13
      - TAP port delays of 20 ns cannot close in shift, where TCK runs at 10 ns.
      - minor
      - In shift every timed port takes 5 ns; the TDO flop stays off the chains.
-     - sign-off timing in ``shift`` (not yet run)
+     - sign-off ``slack`` in ``shift``: passes since r04, and in r10
    * - 14
      - A one-packet message with three gather entries is freed when the header builder
        takes its descriptor, while the walker has issued only the first read; a
