@@ -4,6 +4,10 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner in ``func`` unless the
 record says otherwise. A record of each run that decided something is beside this file.
 
+``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r10, and the
+sign-off's ``record`` check compares every later whole run with it. The pictures are
+the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
+
 .. list-table::
    :header-rows: 1
 
@@ -97,3 +101,21 @@ record says otherwise. A record of each run that decided something is beside thi
      - 0
      - 0 (router)
      - 
+   * - r09, frozen outline, regfile and M7 supply, request queue moved
+     - 5dc8b6c
+     - GDS; sign-off ir, grid, drc, slack
+     - +3.0
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,740 cells; die 44,911
+   * - r10, whole sign-off from a clean checkout
+     - 758f2d7
+     - whole sign-off (FAIL: record, on a stale pending row; 29 passed); own checks pass
+     - +3.0
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,740 cells; die 44,911
