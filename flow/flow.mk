@@ -121,11 +121,17 @@ check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The check must fail on a layout that breaks the floorplan.
+# The check must fail on a layout that breaks the floorplan, and name what it breaks.
 check-floorplan-fails:
+	@mkdir -p $(FLOW_BUILD)
 	! PLACED_DEF=tests/cases/bad_floorplan.def SCAN_CHAINS=tests/cases/bad_scan_chains.txt \
 	    SYNTH_NETLIST=tests/cases/bad_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
-	    openroad -exit -no_init scripts/check_floorplan.tcl
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_fails.log 2>&1
+	@for item in "utilization at synthesis" "orientation u_stage_b1_lo" "macro halos" "pins packets" \
+	    "packet byte order" "scan chain balance" "signal wires above M7"; do \
+	    grep -q "^FAIL $$item " $(FLOW_BUILD)/check_floorplan_fails.log || { echo "not failed: $$item"; exit 1; }; \
+	done
+	grep -E '^(FAIL|check_floorplan)' $(FLOW_BUILD)/check_floorplan_fails.log
 
 flow-picture: $(FLOW_BUILD)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -255,15 +255,20 @@ if {![regexp -- {set_routing_layers -signal M(\d)-M(\d)} $settings -> lowest hig
     fail_to_read "flow/setup.tcl sets no signal routing layers"
 }
 result "signal routing layers" [expr {$lowest >= 1 && $highest <= 7}] "M$lowest to M$highest"
+# The database gives no way to walk a wire's shapes from Tcl, so the NETS section of the DEF
+# is read: every routed segment names its layer after ROUTED or NEW.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+set in_nets 0
+set def [open $def_file]
+while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1 }
+    if {[string match "END NETS*" $line]} { set in_nets 0 }
+    if {!$in_nets} continue
+    foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $line] {
+        if {$level > 7} { incr high_wires }
     }
 }
-result "signal wires above M7" [expr {$high_wires == 0}] "$high_wires shapes"
+close $def
+result "signal wires above M7" [expr {$high_wires == 0}] "$high_wires segments"
 
 finish

@@ -33,6 +33,11 @@ set report [open $report_file]
 set text [read $report]
 close $report
 if {[regexp -line {^FAIL read\s+(.*)$} $text -> reason]} { fail_to_read "floorplan check: $reason" }
+# A floorplan check that stopped part way, a crash among them, prints no verdict.
+if {![regexp -line {^check_floorplan: (.*)$} $text -> floorplan_verdict]} {
+    fail_to_read "the floorplan check did not finish"
+}
+result "floorplan check" [string match "all items pass" $floorplan_verdict] $floorplan_verdict
 foreach {key item} {
     "utilization at synthesis" "utilization at RTL freeze"
     "scan chains traced" "scan chains traced"

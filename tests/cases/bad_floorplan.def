@@ -49,7 +49,8 @@ NETS 6 ;
     - clk ( PIN clk ) + USE SIGNAL ;
     - rst_n ( PIN rst_n ) + USE SIGNAL ;
     - pkt_tdata[0] ( PIN pkt_tdata[0] ) + USE SIGNAL ;
-    - pkt_tdata[8] ( PIN pkt_tdata[8] ) + USE SIGNAL ;
+    - pkt_tdata[8] ( PIN pkt_tdata[8] ) + USE SIGNAL
+      + ROUTED M8 ( 10000 1000 ) ( 20000 1000 ) ;
     - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
 END NETS
