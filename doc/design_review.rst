@@ -102,7 +102,7 @@ named by their ``+test`` argument.
      - TAP port delays of 20 ns cannot close in shift, where TCK runs at 10 ns.
      - minor
      - In shift every timed port takes 5 ns; the TDO flop stays off the chains.
-     - sign-off ``slack`` in ``shift``: passes since r04, and in r10
+     - sign-off ``slack`` in ``shift``: passes since r04, and in r10 and r11
    * - 14
      - A one-packet message with three gather entries is freed when the header builder
        takes its descriptor, while the walker has issued only the first read; a

@@ -119,3 +119,12 @@ the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
      - 0
      - 0 (router); DRC deck clean
      - 11,740 cells; die 44,911
+   * - r11, whole sign-off from a clean checkout
+     - d089ac2
+     - whole sign-off: SIGNOFF PASS (30 passed); own checks pass, rerun at 88c4450
+     - +3.0
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,740 cells; die 44,911
