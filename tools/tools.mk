@@ -4,8 +4,9 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-# Runs are pinned to eight cores, so they repeat exactly.
-PINNED = taskset -c 0-7
+# Thread counts are fixed in the scripts, so runs repeat exactly on any machine. CPU affinity
+# is left to the caller, for example PINNED="taskset -c 0-7" beside another run.
+PINNED ?=
 
 # SYNTHESIS
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.hash
