@@ -46,7 +46,7 @@ check:
 # Each reads the newest stitched netlist and layout of the flow unless SIGNOFF_NETLIST and
 # SIGNOFF_DEF name others, such as the final ones.
 OWN_BUILD = build/own
-OWN_PINNED = taskset -c 8-13
+OWN_PINNED ?=  # CPU affinity, as PINNED
 SIGNOFF_NETLIST ?= $(lastword $(sort $(filter-out %/3_1_global_place.v,$(wildcard $(FLOW_BUILD)/[3-6]_*.v))))
 SIGNOFF_DEF ?= $(lastword $(sort $(filter-out %/3_1_global_place.def,$(wildcard $(FLOW_BUILD)/[3-6]_*.def))))
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt

@@ -141,7 +141,7 @@ REPORT_STAGE = 6_final
 
 flow-report: $(FLOW_BUILD)/$(REPORT_STAGE).odb
 	for mode in $(MODES); do \
-	    STAGE=$(REPORT_STAGE) MODE=$$mode RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) taskset -c 0-7 openroad -exit -no_init -threads 8 \
+	    STAGE=$(REPORT_STAGE) MODE=$$mode RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) openroad -exit -no_init -threads 8 \
 	        flow/report_modes.tcl > $(FLOW_BUILD)/report_$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_$$mode.log; exit 1; }; \
 	    grep -E '^mode ' $(FLOW_BUILD)/report_$$mode.log; \
 	done
