@@ -90,20 +90,40 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
 VIEW_CORNER_ss = slow
 VIEW_CORNER_tt = typical
 VIEW_CORNER_ff = fast
-VIEWS = $(VIEW_DIR)/caledonia_seg.gds $(VIEW_DIR)/caledonia_seg.lef \
-    $(foreach corner,ss tt ff,$(VIEW_DIR)/caledonia_seg_$(corner).lib) \
+VIEWS = $(VIEW_DIR)/caledonia_seg.gds $(VIEW_DIR)/caledonia_seg.lef $(VIEW_DIR)/caledonia_seg.v \
+    $(foreach corner,ss tt ff,$(VIEW_DIR)/caledonia_seg_$(corner).lib $(VIEW_DIR)/caledonia_seg_$(corner).spef) \
     $(foreach mode,$(MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc) \
-    $(VIEW_DIR)/caledonia_seg_chains.txt
+    $(VIEW_DIR)/caledonia_seg_pins.txt $(VIEW_DIR)/caledonia_seg_chains.txt
 
+# The GDS is the one that sign-off judged, copied as it is.
 $(VIEW_DIR)/caledonia_seg.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# The chain description lists every chain's flops and lockup latches in shift order, and the
-# flops left off the chains with their reason.
-$(VIEW_DIR)/caledonia_seg_chains.txt: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p $(VIEW_DIR)
-	cp $(FLOW_BUILD)/scan_chains.txt $@
+	@$(MAKE) --no-print-directory check-views
+
+# VIEW CHECK
+# Every view must be there and hold what its kind needs. The check reads whatever VIEW_DIR
+# names and builds nothing, so it can be run on a copy.
+.PHONY: check-views
+check-views:
+	@failed=0; problem=; \
+	for view in $(VIEWS); do \
+	    if [ ! -s $$view ]; then echo "FAIL $$view: missing or empty"; failed=1; continue; fi; \
+	    case $$view in \
+	        *.gds) cmp -s $$view $(FLOW_BUILD)/6_final.gds || problem="differs from $(FLOW_BUILD)/6_final.gds" ;; \
+	        *.lef) grep -q '^MACRO caledonia_seg$$' $$view || problem="no MACRO caledonia_seg" ;; \
+	        *.lib) grep -Eq '^ *cell *\(' $$view && grep -Eq '^ *pin *\(' $$view || problem="no cell or pin group" ;; \
+	        *.v) grep -Eq '^module caledonia_seg\b' $$view || problem="no module caledonia_seg" ;; \
+	        *.spef) grep -q '^\*D_NET ' $$view || problem="no D_NET section" ;; \
+	        *.sdc) grep -q '^create_clock ' $$view || problem="no clock" ;; \
+	        *_pins.txt) grep -Eq '^scan_in\[0\] +west ' $$view || problem="no scan_in[0] on the west edge" ;; \
+	        *_chains.txt) grep -q '^count chains 16$$' $$view || problem="no count of 16 chains" ;; \
+	    esac; \
+	    if [ -n "$$problem" ]; then echo "FAIL $$view: $$problem"; failed=1; problem=; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "VIEWS FAIL"; exit 1; fi; \
+	echo "VIEWS PASS: $(words $(VIEWS)) views in $(VIEW_DIR)"
 
 # TARGETS
 .PHONY: flow-synth flow-floorplan flow-place flow-route flow-gds views flow-ir flow-ci check-floorplan check-floorplan-fails flow-picture flow-report signoff-early equivalence
