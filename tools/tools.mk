@@ -47,14 +47,15 @@ $(EQUIVALENCE_DIR)/pass: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	touch $@
 
 # HAND-OFF VIEWS
-# Each Liberty view and its parasitics come from a session with that one corner loaded.
+# Each Liberty view and its parasitics come from a session with that one corner loaded. A
+# session writes all of its views at once, so they are grouped targets.
 VIEW_SESSION = VIEW_DIR=$(VIEW_DIR) RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/views.tcl
 
-$(VIEW_DIR)/caledonia_seg.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP)
+$(VIEW_DIR)/caledonia_seg.lef $(VIEW_DIR)/caledonia_seg.v $(VIEW_DIR)/caledonia_seg_pins.txt &: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP)
 	@mkdir -p $(VIEW_DIR)/logs
 	VIEW=abstract $(VIEW_SESSION) > $(VIEW_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1; }
 
-$(VIEW_DIR)/caledonia_seg_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP) $(SDC_FILES)
+$(VIEW_DIR)/caledonia_seg_%.lib $(VIEW_DIR)/caledonia_seg_%.spef: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SETUP) $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)/logs
 	VIEW=timing CORNERS=$(VIEW_CORNER_$*) $(VIEW_SESSION) > $(VIEW_DIR)/logs/timing_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/timing_$*.log; exit 1; }
@@ -64,6 +65,13 @@ $(VIEW_DIR)/caledonia_seg_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW
 	@mkdir -p $(VIEW_DIR)/logs
 	VIEW=mode MODE=$* $(VIEW_SESSION) > $(VIEW_DIR)/logs/mode_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/mode_$*.log; exit 1; }
 	sh tools/check_log.sh $(VIEW_DIR)/logs/mode_$*.log
+
+# The chain list that the scan stitch stage wrote is checked against the final database.
+$(VIEW_DIR)/caledonia_seg_chains.txt: $(FLOW_BUILD)/6_final.odb flow/chain_description.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_DIR=$(VIEW_DIR) RESULT_DIR=$(FLOW_BUILD) $(PINNED) $(LAYPNR) -exit flow/chain_description.tcl > $(VIEW_DIR)/logs/chains.log 2>&1 \
+	    || { grep -E '^(FAIL|Error|\[ERROR)' $(VIEW_DIR)/logs/chains.log || tail -5 $(VIEW_DIR)/logs/chains.log; exit 1; }
+	tail -1 $(VIEW_DIR)/logs/chains.log
 
 # STATIC IR DROP
 # Estimated power at the typical corner on the placed block with its clock tree, fed at the
