@@ -10,23 +10,41 @@ include model/model.mk
 all: flow-gds views
 
 # SIGN-OFF
-.PHONY: signoff signoff-ci bench
+.PHONY: signoff release signoff-ci bench path-report
 # The sign-off command and the project's own checks all run, and the target fails if any
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
-# after a change that moves them.
+# after a change that moves them. The release target adds the command's release bars, under
+# which nothing may be open.
 SIGNOFF_CORES = 8
-signoff: flow-gds
+SIGNOFF_OUT = build/signoff/caledonia_seg
+
+signoff: flow-gds views
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/caledonia_seg.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/caledonia_seg.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	$(MAKE) --no-print-directory path-report || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
 
 signoff-ci:
 	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 bench:
 	signoff run signoff/caledonia_seg.toml --only design,bench --out build/signoff-bench
+
+# WORST PATHS BY CLASS
+# Register, macro-output and macro-input paths of func at SS on the sign-off command's own
+# parasitics, so that the figures sit beside its report.
+path-report:
+	@mkdir -p $(OWN_BUILD)/paths
+	SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef MODE=func CORNER=SS \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/report_paths.tcl \
+	    > $(OWN_BUILD)/paths/func_SS.log 2>&1; \
+	    status=$$?; grep -E '^(path|FAIL)' $(OWN_BUILD)/paths/func_SS.log; \
+	    [ $$status -eq 0 ] && grep -q '^PATHS DONE' $(OWN_BUILD)/paths/func_SS.log
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
