@@ -458,12 +458,9 @@ entry that an active message uses, and should use gather-entry write requests in
 Test access port and memory BIST
 --------------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction register
-captures 0b0001. ``trst_n`` resets the TAP controller to Test-Logic-Reset, the
-instruction register to BYPASS and the MBIST_CTRL register to zero asynchronously, so
-the TAP needs no ``tck`` edges to come out of reset. Data registers shift least
-significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
-the Shift-IR and Shift-DR states.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
+Data registers shift least significant bit first. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside the Shift-IR and Shift-DR states.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -496,6 +493,38 @@ the Shift-IR and Shift-DR states.
    * - 7 to 9
      - ``u_rq_ram0``, ``u_rq_ram1``, ``u_rq_ram2``
 
+``trst_n`` resets the TAP controller and every TAP register asynchronously, so the TAP
+needs no ``tck`` edges to come out of reset. MBIST_STATUS is read from the BIST
+controller, which ``trst_n`` resets through a synchronizer on ``clk``, so it reads 0 only
+after a ``trst_n`` during which ``clk`` ran (see `Resets`_). Test-Logic-Reset reached
+through TMS selects BYPASS and leaves the data registers as they were. ``rst_n`` and
+``reg_rst_n`` reset none of these registers.
+
+.. list-table:: TAP register resets
+   :header-rows: 1
+
+   * - register
+     - after ``trst_n``
+     - after Test-Logic-Reset through TMS
+   * - TAP controller
+     - Test-Logic-Reset
+     - Test-Logic-Reset
+   * - instruction register
+     - 0b1111 (BYPASS)
+     - 0b1111 (BYPASS)
+   * - MBIST_CTRL
+     - 0x000
+     - unchanged
+   * - MBIST_STATUS
+     - 0x000
+     - unchanged
+   * - BYPASS
+     - 0
+     - unchanged, and loaded with 0 at Capture-DR
+   * - ``tdo``
+     - 0
+     - 0
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -513,6 +542,106 @@ hold lasts until the run has ended and ``rst_n`` has then been asserted, which a
 clears the host read channel. A run leaves every tested memory all zero, so software
 reloads QP contexts, address vectors and gather entries before traffic resumes. A
 register command waits while the hold lasts.
+
+BIST procedure
+~~~~~~~~~~~~~~
+
+A test pattern starts a run of all ten macros and reads its result in the steps below,
+with ``clk`` and ``tck`` at their operating periods. TMS and TDI change on the falling
+edge of ``tck`` and are sampled on the rising edge. TDO is strobed before each rising
+edge. Each step after the reset starts and ends in Run-Test/Idle. The bits are listed one
+per ``tck`` cycle in time order, grouped into the walk to the shift state, the shift and
+the walk back. TDI is 0 where nothing is shifted.
+
+.. list-table:: BIST sequence
+   :header-rows: 1
+   :widths: 14 30 8 16 16 16
+
+   * - step
+     - TAP states entered
+     - cycles
+     - TMS
+     - TDI
+     - TDO
+   * - 1 reset
+     - ``trst_n`` low for its minimum length, then Run-Test/Idle
+     - 1
+     - ``0``
+     - ``0``
+     - ``0``
+   * - 2 select MBIST_CTRL
+     - Select-DR, Select-IR, Capture-IR, Shift-IR, Exit1-IR, Update-IR, Run-Test/Idle
+     - 10
+     - ``1100 0001 10``
+     - ``0000 1000 00``
+     - ``0000 1000 00``
+   * - 3 start
+     - Select-DR, Capture-DR, Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+     - 16
+     - ``100 00000000001 10``
+     - ``000 11111111111 00``
+     - ``000 00000000000 00``
+   * - 4 wait
+     - Run-Test/Idle
+     - 100
+     - 0 throughout
+     - 0 throughout
+     - 0 throughout
+   * - 5 select MBIST_STATUS
+     - as step 2
+     - 10
+     - ``1100 0001 10``
+     - ``0000 0100 00``
+     - ``0000 1000 00``
+   * - 6 read
+     - as step 3
+     - 17
+     - ``100 000000000001 10``
+     - ``000 000000000000 00``
+     - ``000`` result ``00``
+
+In step 2 TDO gives the captured 0b0001. Step 3 shifts in start 1 and mask 0x3FF
+(MBIST_CTRL 0x7FF), and TDO gives the value MBIST_CTRL held before. The run starts on the
+rising edge that leaves Update-DR. It ends within the run time given above, and done
+then needs two ``tck`` cycles to reach MBIST_STATUS. The wait of 100 ``tck`` cycles (4 us,
+or 4,250 ``clk`` cycles) covers this with margin, and MBIST_STATUS is captured 113 ``tck``
+cycles after the start. With a slower ``clk`` the wait must still cover the run time. A
+pattern can instead repeat step 6 until done reads 1.
+
+.. list-table:: MBIST_STATUS results, TDO in the twelve shift cycles of step 6
+   :header-rows: 1
+
+   * - case
+     - MBIST_STATUS
+     - TDO, bit 0 first
+   * - no run since ``trst_n``
+     - 0x000
+     - ``000000000000``
+   * - run in progress
+     - 0x001
+     - ``100000000000``
+   * - all ten macros pass
+     - 0xFFE
+     - ``011111111111``
+   * - ``u_av_ram`` fails, the others pass
+     - 0xFBE
+     - ``011111011111``
+
+A read taken before the run ends gives running 1 and done 0, and the pass bits read 0
+until done is 1. Running and done pass separate synchronizers, so one read taken just as
+the run ends can show both set or neither. Done 1 marks the end of the run.
+
+MBIST_CTRL keeps start at 1 after a run, and a run starts only when start changes from 0
+to 1. A second run therefore needs two scans of MBIST_CTRL, each like step 3 with the
+instruction left in place: first 0x7FE (start 0, TDO gives 0x7FF), then 0x7FF (TDO gives
+0x7FE). Step 1 can also be five ``tck`` cycles with TMS 1 followed by one with TMS 0, but
+that leaves MBIST_CTRL as it was, so the pattern then writes start 0 first in the same
+way. The BIST controller has no reset but ``trst_n``, so a pattern that starts from
+power-up uses step 1 as given.
+
+Runs in a row need no ``rst_n`` between them. After the last run, ``rst_n`` must be
+asserted for its minimum length to release the functional logic, and the memories are
+reloaded.
 
 Resets
 ------
@@ -563,9 +692,76 @@ whose update was cut by the reset keeps either its old or its new next PSN.
 Test modes
 ----------
 
-``scan_mode`` and ``scan_en`` are 0 in operation. In scan test, ``scan_mode`` is 1, and
-``scan_en`` selects shift (1) or capture (0). Sixteen chains run from ``scan_in[i]`` to
-``scan_out[i]`` and are described in the scan chain description of the integration
-notes. The TAP controller, its instruction register and its data registers are not on
-the chains and keep their state through scan test. ``scan_mode`` blocks the start of a
-memory BIST run.
+Scan test runs with ``scan_mode`` at 1 throughout, ``scan_en`` at 1 for shift and 0 for
+the capture cycle. Both are 0 in operation. In the block, ``scan_mode`` only blocks the
+start of a memory BIST run, and ``scan_en`` is the test enable of every clock gate.
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,123 scan flops.
+Chains 5, 10 and 15 hold 1,071 flops and the others 1,070. The scan chain description
+among the hand-off views (``caledonia_seg_chains.txt``) lists each chain's ports, length
+and lockup latches, and its flops in shift order with their clocks.
+
+Shift
+~~~~~
+
+* ``clk``, ``reg_clk`` and ``tck`` all pulse in shift, in phase, at 10 ns (100 MHz). The
+  only ``tck`` flops on the chains are the four stages of the two BIST status
+  synchronizers, at the start of chain 4.
+* Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
+  a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
+  rising edge until the next.
+* A load takes 1,071 shift cycles and unloads the previous pattern at the same time. A
+  chain of 1,070 flops takes a pad bit first, which appears on its ``scan_out`` in the
+  last of the 1,071 cycles.
+* The scan flops (SDFH) drive the chain from their inverted output, so a bit is inverted
+  at every flop it leaves. On a chain of ``n`` flops the ``k``-th flop from ``scan_in``
+  loads the bit shifted in inverted ``k - 1`` times, and the value it captures reaches
+  ``scan_out`` inverted ``n - k + 1`` times. The chains of 1,070 flops therefore pass a
+  bit from ``scan_in`` to ``scan_out`` unchanged, and those of 1,071 invert it.
+* Chains 4 and 8 to 15 begin with flops of ``tck`` (chain 4) or ``reg_clk`` (chains 8 to
+  15) and go on to ``clk`` through one lockup latch each, nine in all. The latch is open
+  while its launching clock is low, so it adds no shift cycle and no inversion. Every
+  chain ends on a ``clk`` flop.
+
+Capture
+~~~~~~~
+
+In the capture cycle ``scan_en`` is 0 and the clock gates follow their functional
+enables. One clock pulses: ``clk``, ``reg_clk`` or ``tck``. ``clk`` can pulse twice,
+941.176 ps apart, to launch and capture at speed. Paths between the three clocks are
+timed for setup only and have no hold check, so two clocks must not pulse in the same
+capture cycle. ``scan_en`` changes like ``scan_in``, within 5 ns after a rising edge, so
+the first capture pulse comes at least one shift period after the last shift pulse.
+
+``rst_n`` and ``reg_rst_n`` reach only the first stage of their synchronizers, which are
+scan flops, so in scan test they are ordinary data inputs.
+
+TAP in scan test
+~~~~~~~~~~~~~~~~
+
+``trst_n`` must be held low and TMS at 1 throughout scan test. The TAP then stays in
+Test-Logic-Reset with its registers at their reset values, MBIST_CTRL gives start 0 to
+the BIST start synchronizer, and ``tdo`` stays 0. With ``trst_n`` high, the ``tck`` pulses
+of shift would move the TAP controller, and MBIST_CTRL would keep whatever it held, which
+capture loads into the start synchronizer.
+
+The chains leave out 37 flops, all of the TAP:
+
+* the TAP controller (4 flops)
+* the instruction register and its shift stage (8)
+* MBIST_CTRL (11)
+* the shift register of MBIST_CTRL and MBIST_STATUS (12)
+* BYPASS (1)
+* the ``tdo`` flop (1), which also changes on the falling edge of ``tck``
+
+They reset asynchronously on ``trst_n``, and ASAP7 has no scan flop with an asynchronous
+reset. Shift and capture never load them, so the TAP keeps its reset state through scan
+test. The chain description lists them with this reason.
+
+After scan test
+~~~~~~~~~~~~~~~
+
+Every chain flop holds an arbitrary value after scan test, and the memories may have been
+written, since their enables come from chain flops. ``scan_mode`` and ``scan_en`` return
+to 0, the three resets are asserted as at power-up (see `Resets`_), and software reloads
+the configuration memories before traffic.
