@@ -1,62 +1,252 @@
 caledonia_seg integration notes
 ===============================
 
-These notes are for the chip team that places the two copies of caledonia_seg, one per
-NIC port. The ports, formats and registers are specified in the interface note.
+caledonia_seg is one hardened block, placed twice on the NIC, once per port. These notes
+give what the chip team needs to place, connect, time and test each copy. The ports,
+formats, registers and test procedures are specified in the interface note, and these notes
+point to it rather than repeat it.
 
 Neighbours
 ----------
 
-* The host DMA engine lies to the north. Its read channel for this port must be in the
-  core reset domain of the block: reads outstanding when ``rst_n`` is asserted are
-  dropped, and no beat of them is offered on ``pld_*`` afterwards. It returns the reads
-  of one packet as one packed byte stream in request order, with ``pld_tlast`` on the
-  packet's last beat.
-* The MAC transmit pipeline lies to the south. Its packet input must be reset by
-  ``rst_n`` too, and must discard a packet whose ``pkt_tlast`` it has not seen. A core
-  reset or the start of memory BIST can cut a packet in the middle. The block forwards
-  payload as it arrives, so a gap in the host's payload shows as ``pkt_tvalid`` low
-  inside a packet, and the MAC must buffer ahead of the wire to ride it out.
-* The send-queue scheduler drives ``req_*`` and sees ``req_ready`` low while the core is
-  in reset or held by memory BIST.
+The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRITE every
+66 cycles, only when both neighbours on the data path keep up:
 
-Size and supply
----------------
+* The host DMA engine must return the first beat of each read at most 64 ``clk`` cycles
+  after the block issues it on ``rdreq_*``. Staging holds 128 beats (8 KB), which covers
+  that latency at full rate and no more. A longer latency lowers the rate but never
+  loses data.
+* The MAC transmit pipeline must hold ``pkt_tready`` high. The rate falls while it is
+  low.
 
-The die is 422.172 x 106.38 um (44,911 um\ :sup:`2`), and the core lies 1.08 um inside
-it on every side. Signal pins stand on M5 at the north and south edges and on M4 at the
-west edge; signals use M1 to M7. VDD and VSS come in on M9 straps, 1.5 um wide, one for
-each net every 5 um. The block's static drop figures assume chip bumps in a 50 um
-checkerboard over it, VDD and VSS alternating, the first centre a VDD bump 25 um in
-from the south-west corner of the core.
+The host returns the reads of one packet as one packed byte stream in request order,
+with ``pld_tlast`` on the packet's last beat. Its read channel for this port must be in
+the block's core reset domain: reads outstanding when ``rst_n`` is asserted are dropped,
+and no beat of them is offered on ``pld_*`` afterwards. The block holds ``pld_tready``
+high whenever its functional logic is out of reset, because it issues a read only when
+staging has room for the whole packet.
+
+The MAC's packet input must be reset by ``rst_n`` too, and must discard a packet whose
+``pkt_tlast`` it has not seen, since a core reset or the start of memory BIST can cut a
+packet in the middle. The block forwards payload as it arrives, so a gap in the host's
+payload shows as ``pkt_tvalid`` low inside a packet, and the MAC must buffer ahead of the
+wire to ride it out.
+
+The send-queue scheduler drives ``req_*`` and sees ``req_ready`` low while the core is in
+reset or held by memory BIST.
+
+Port budgets
+------------
+
+Each port's external delay is the part of the ``clk`` period (941.176 ps) that the
+neighbour uses, in both directions of an interface. We count it from the mean clock
+arrival at the block's own registers, so the chip's clock tree must deliver ``clk`` to
+the block's pin early by the block's insertion delay (below), and the Liberty views carry
+that latency in their arcs. Every input is taken to be driven by a BUFx2_ASAP7_75t_L and
+every output to load 10 fF. Every port has its own buffer at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - external delay
+     - clock
+   * - work requests
+     - north
+     - ``req_*``
+     - 470 ps
+     - ``clk``
+   * - host read requests
+     - north
+     - ``rdreq_*``
+     - 423 ps
+     - ``clk``
+   * - payload
+     - north
+     - ``pld_*``
+     - 376 ps
+     - ``clk``
+   * - packets
+     - south
+     - ``pkt_*``
+     - 376 ps
+     - ``clk``
+   * - register port
+     - west
+     - ``reg_*``
+     - 5 ns
+     - ``reg_clk``
+   * - TAP
+     - west
+     - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - 20 ns (``tdo`` from the falling edge)
+     - ``tck``
+   * - scan
+     - west
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 5 ns in shift, 470 ps otherwise
+     - ``clk``
+
+In shift every timed port takes 5 ns, half the 10 ns shift period. ``rst_n``,
+``reg_rst_n`` and ``trst_n`` are asynchronous, and the SDC of each mode bounds their paths
+into the block.
 
 Clocks and resets
 -----------------
 
-``clk``, ``reg_clk`` and ``tck`` are asynchronous to each other. ``tck`` may stop in
-operation. At power-up, assert ``rst_n``, ``reg_rst_n`` and ``trst_n`` together for at
-least eight cycles of ``clk`` and of ``reg_clk`` while both run. ``trst_n`` must not be
-left floating: tie it to the chip TAP's reset.
+.. list-table::
+   :header-rows: 1
 
-After a memory BIST run, the functional logic stays in reset until ``rst_n`` is
-asserted. Software then reloads the QP contexts, address vectors and gather entries,
-since the run leaves every tested memory all zero.
+   * - clock
+     - period
+     - insertion delay at SS, TT, FF
+   * - ``clk``
+     - 941.176 ps
+     - 507 to 543, 438 to 463, 397 to 420 ps
+   * - ``reg_clk``
+     - 10 ns
+     - from the Liberty views
+   * - ``tck``
+     - 40 ns, 10 ns in shift
+     - from the Liberty views
+
+The ``clk`` figures are the earliest and latest arrival over the register and macro clock
+pins, with routed parasitics, from run r11. The three clocks are asynchronous to each
+other, and ``tck`` may stop in operation. The block's uncertainty budget is 28 ps for
+setup and 8 ps for hold on every clock.
+
+At power-up, assert ``rst_n``, ``reg_rst_n`` and ``trst_n`` together, with ``clk`` and
+``reg_clk`` running, for at least eight cycles of ``clk`` and of ``reg_clk``. They may be
+released in any order. ``trst_n`` must not be left floating: tie it to the chip TAP's
+reset. Software then loads the QP contexts, address vectors and gather entries through
+the register port before the scheduler sends work requests. A register command issued
+while the core is still in reset waits for it.
+
+After a memory BIST run, the functional logic stays held in reset until ``rst_n`` has
+been asserted:
+
+#. Read MBIST_STATUS until done is 1.
+#. Assert ``rst_n`` for at least eight ``clk`` cycles. The host DMA engine's read channel
+   drops its outstanding reads with it.
+#. Reload the QP contexts, address vectors and gather entries, since the run leaves every
+   tested memory all zero.
+#. Send traffic.
+
+The minimum lengths, and what a reset of one domain alone does to the others, are given
+in the interface note, section Resets.
 
 Test
 ----
 
 The block's TAP is a sub-TAP of the chip's, with BYPASS, MBIST_CTRL and MBIST_STATUS and
-no IDCODE. ``scan_mode`` and ``scan_en`` are held at 0 in operation. The sixteen scan
-chains, their lengths, order and lockup latches are listed in the scan chain description
-(``caledonia_seg_chains.txt`` among the views). The TAP controller, its instruction
-register and its data registers are not on the chains, and the description lists them
-with that reason. The TAP's instructions and registers are specified in the interface
-note.
+no IDCODE. Its registers, their reset values and the BIST procedure as a TAP sequence are
+specified in the interface note, section Test access port and memory BIST. The scan
+procedure (shift, capture, the TAP held in reset, and the flops left off the chains) is in
+its section Test modes. ``scan_mode`` and ``scan_en`` are held at 0 in operation.
+
+The sixteen chains are listed in the scan chain description
+(``caledonia_seg_chains.txt``), which the build writes from the final database and checks
+against it. The file is one record per line:
+
+* ``chain``: the chain's number, its ``scan_in`` and ``scan_out`` ports, its length, whether
+  it inverts end to end, and its clock domains in shift order;
+* ``lockup``: each lockup latch with the two domains that it joins and the flop it follows;
+* ``flop``: each scan flop in shift order from ``scan_in``, with its clock;
+* ``off_chain``: each flop left off the chains, with its clock and the reason.
+
+For the timing views, the modes are ``func`` (operation), ``shift`` (scan shift at
+100 MHz), ``capture`` (scan capture at speed), ``mbist`` (memory BIST at core speed) and
+``tap`` (TAP access). Each has its own SDC among the views.
+
+Size, pins and supply
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 422.172 x 106.38 um (44,911 um\ :sup:`2`)
+   * - core
+     - 420.012 x 104.22 um, 1.08 um inside the die on every side
+   * - utilization
+     - 45.9% of the core by the synthesized cells and macros at RTL freeze, the basis of
+       the outline
+   * - north edge
+     - ``req_*``, ``rdreq_*``, ``pld_*``, ``clk``, ``rst_n`` on M5
+   * - south edge
+     - ``pkt_*`` on M5
+   * - west edge
+     - register port, TAP and scan on M4
+   * - signal routing
+     - M1 to M7
+   * - supply
+     - M8 and M9 straps for VDD and VSS, 1.5 um wide, one per net every 5 um
+   * - macros
+     - obstruct M1 to M4, and M5 to M7 cross them
+
+The block's own supply grid runs from the M1 and M2 rails through M5, M6 and M7 straps to
+the M8 and M9 straps, which the chip's bumps feed. The static drop figures assume bumps
+in a 50 um checkerboard over the block, VDD and VSS alternating, the first centre a VDD
+bump 25 um in from the south-west corner of the core, each rail fed on the M9 straps under
+its bumps. With that feed the block drops 1.73% on VDD and 1.59% on VSS at its measured
+heaviest load (run r11), against 2.4% for its share of the 3% limit at 1.25 times that
+load. The drop of the chip's grid above the bumps adds to these.
+
+Figures that are estimates
+--------------------------
+
+The SRAM macros have typical-only Liberty models, which sign-off derates by 10% at every
+corner. Every figure that rests on them is an estimate:
+
+* timing of paths that start or end at a macro (the worst is 131 ps of setup slack into a
+  macro and 537 ps out of one, func at SS, run r11);
+* the power figure, 104.7 mW at the workload (run r11), of which 69.0 mW is the macros'
+  own Liberty power;
+* the static drop figures, which charge each macro its Liberty power plus 3 mW.
 
 Views
 -----
 
-The hand-off views are the GDS, the LEF, Liberty for the slow, typical and fast
-corners, the scan-inserted netlist, SPEF for each corner, the SDC of each mode, the pin
-order and the scan chain description. ``make views`` builds them under ``build/views``.
-The pin order file lists every pin with its edge, its offset and its layer.
+``make views`` builds every view under ``build/views`` from the signed-off database, and
+fails if one is missing or empty. Nothing built is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+     - corner or mode
+   * - ``caledonia_seg.gds``
+     - the layout that sign-off judged; the SRAM macros are empty cells of their names
+     -
+   * - ``caledonia_seg.lef``
+     - the abstract: outline, pins, obstructions and supply pins
+     -
+   * - ``caledonia_seg.v``
+     - the scan-inserted netlist of the final layout
+     -
+   * - ``caledonia_seg_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models, each written with its own corner alone loaded
+     - SS, TT, FF
+   * - ``caledonia_seg_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics
+     - SS, TT, FF
+   * - ``caledonia_seg_func.sdc`` and the other modes
+     - the constraints of each mode, written from the layout
+     - ``func``, ``shift``, ``capture``, ``mbist``, ``tap``
+   * - ``caledonia_seg_pins.txt``
+     - the pin order: every pin with its edge, its offset from the die's south-west corner
+       and its layer
+     -
+   * - ``caledonia_seg_chains.txt``
+     - the scan chain description
+     -
+
+The timing models leave out exceptions that name a ``-through`` or ``-to`` point inside
+the block, so the chip's timing should use the netlist and SPEF where those paths matter.
+The three SPEF files come from one set of extraction rules, which has no corners, so they
+differ only in rounding.
