@@ -36,7 +36,8 @@ set_output_delay {*}$test_clock -clock_fall -min 0 [get_ports tdo]
 
 # As in operation, the tdo flop's reset release gets a whole period: the flop loads 0 until
 # the released TAP controller reaches a Shift state, four rising edges later.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {u_tap.tdo$_DFF_NN0_/RESETN}]
+source constraints/tdo_release.sdc
+set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n] -to $tdo_release
 
 # SCAN
 set_input_delay {*}$core_clock -max 5000 [get_ports {scan_mode scan_en scan_in[*]}]

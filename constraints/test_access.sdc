@@ -15,7 +15,8 @@ set_output_delay {*}$test_clock -clock_fall -min 0 [get_ports tdo]
 # change tdo: the flop loads 0 outside Shift-IR and Shift-DR, and the TAP controller, released
 # by the same edge of trst_n, is in Test-Logic-Reset and needs four rising edges to reach a
 # Shift state.
-set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {u_tap.tdo$_DFF_NN0_/RESETN}]
+source constraints/tdo_release.sdc
+set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n] -to $tdo_release
 
 # TAP RESET INTO THE CORE
 # trst_n also enters a synchronizer on clk. Its bound there is its 20 ns budget plus one core period.
