@@ -84,6 +84,7 @@
       "+test=regport",
       "+test=bist",
       "+test=bist_fault +memory_stuck_bit=u_stage_b0_hi,u_stage_b1_hi,u_qpc_ram,u_rq_ram0,u_rq_ram2",
+      "+test=bist_fault +memory_stuck_zero=u_stage_b0_lo,u_stage_b1_lo,u_av_ram,u_sge_ram,u_rq_ram1",
       "+test=tck_stopped"
     ]
   },

@@ -252,5 +252,9 @@ patch = "tests/faults/bist_hold_released_at_run_end.patch"
 fails = "bench:run/test=bist"
 
 [[fault]]
+patch = "tests/faults/av_ram_bist_fail_tied_low.patch"
+fails = "bench:run/test=bist_fault,memory_stuck_zero=u_stage_b0_lo,u_stage_b1_lo,u_av_ram,u_sge_ram,u_rq_ram1"
+
+[[fault]]
 patch = "tests/faults/output_valid_kept_through_reset.patch"
 fails = "bench:run/test=resets,seed=1"
