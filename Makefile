@@ -10,7 +10,7 @@ include model/model.mk
 all: flow-gds views
 
 # SIGN-OFF
-.PHONY: signoff release signoff-ci bench path-report
+.PHONY: signoff release signoff-ci bench path-report count-cells
 # The sign-off command and the project's own checks all run, and the target fails if any
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 # after a change that moves them. The release target adds the command's release bars, under
@@ -24,6 +24,7 @@ signoff: flow-gds views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/caledonia_seg.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory path-report || status=1; \
+	$(MAKE) --no-print-directory count-cells || status=1; \
 	exit $$status
 
 release:
@@ -45,6 +46,16 @@ path-report:
 	    > $(OWN_BUILD)/paths/func_SS.log 2>&1; \
 	    status=$$?; grep -E '^(path|FAIL)' $(OWN_BUILD)/paths/func_SS.log; \
 	    [ $$status -eq 0 ] && grep -q '^PATHS DONE' $(OWN_BUILD)/paths/func_SS.log
+
+# CELLS BY CLASS
+# Every cell of the final layout by the stage that added it and the paths it sits on, and the
+# hold buffers on each scan segment. The classes must add up to the placed cells.
+count-cells:
+	@mkdir -p $(OWN_BUILD)/cell_count
+	@SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init scripts/count_cells.tcl > $(OWN_BUILD)/cell_count/count_cells.log 2>&1; \
+	    status=$$?; grep -E '^(CLASS|TOTAL|UTILIZATION|HOLD_PER_SEGMENT|FAIL|COUNT CELLS)' $(OWN_BUILD)/cell_count/count_cells.log; \
+	    [ $$status -eq 0 ] && grep -q '^COUNT CELLS PASS' $(OWN_BUILD)/cell_count/count_cells.log
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
