@@ -100,6 +100,7 @@ $(VIEW_DIR)/caledonia_seg.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
+views: $(VIEWS)
 	@$(MAKE) --no-print-directory check-views
 
 # VIEW CHECK
@@ -133,7 +134,6 @@ flow-ci: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-place: $(FLOW_BUILD)/3_3_place.odb
 flow-route: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
-views: $(VIEWS)
 flow-ir: $(FLOW_BUILD)/ir_drop.log
 
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
