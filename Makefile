@@ -27,7 +27,10 @@ signoff: flow-gds views
 	$(MAKE) --no-print-directory count-cells || status=1; \
 	exit $$status
 
+# The command compares a release with the recorded figures and records none itself, so a
+# figure that moved is recorded by an ordinary run first.
 release:
+	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
 signoff-ci:
