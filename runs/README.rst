@@ -128,3 +128,12 @@ the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
      - 0
      - 0 (router); DRC deck clean
      - 11,740 cells; die 44,911
+   * - r12, release 1.0 from a clean checkout, eight CPUs
+     - bf7882e
+     - whole sign-off with the release bars: SIGNOFF PASS; own checks pass
+     - +3.0
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,740 cells; die 44,911
