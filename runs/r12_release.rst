@@ -34,8 +34,8 @@ layout.
 The command's ``faults`` check planted its ten faults, the new one among them (the fail
 flag of ``u_av_ram`` tied to 0, which the new ``bist_fault`` run must catch), and each was
 caught. CI (``make check``, eight steps) passed at ``e6b62d3`` in a fresh clone with an
-empty HOME in 14 minutes, beside the first release attempt. The commits after it change
-the view target, the release target and documents, none of which CI runs.
+empty HOME in 14 minutes, beside the first release attempt, and again at ``1d272fb``,
+the commit that records this run, in 7 minutes on an idle machine.
 
 Constraints by RTL name
 -----------------------
