@@ -57,8 +57,30 @@ count-cells:
 	@mkdir -p $(OWN_BUILD)/cell_count
 	@SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init scripts/count_cells.tcl > $(OWN_BUILD)/cell_count/count_cells.log 2>&1; \
-	    status=$$?; grep -E '^(CLASS|TOTAL|UTILIZATION|HOLD_PER_SEGMENT|FAIL|COUNT CELLS)' $(OWN_BUILD)/cell_count/count_cells.log; \
+	    status=$$?; grep -E '^(CLASS|TOTAL|UTILIZATION|HOLD_PER_SEGMENT|SEGMENT_CLOCK|FAIL|COUNT CELLS)' $(OWN_BUILD)/cell_count/count_cells.log; \
 	    [ $$status -eq 0 ] && grep -q '^COUNT CELLS PASS' $(OWN_BUILD)/cell_count/count_cells.log
+
+# HOLD SLACK ON TWO EXTRACTIONS
+# Hold slack of every endpoint of a routed stage on the flow's SPEF against the sign-off
+# command's, in one mode at one corner. The flow's Liberty copies drop the clock gates' when
+# condition on CLK to GCLK, as the sign-off command does, so that gated registers stay timed
+# while scan_en is held at 1. With ESTIMATE, the slack that a routed hold repair expected at
+# each end is set beside the reference too.
+HOLD_MODE ?= shift
+HOLD_CORNER ?= FF
+HOLD_STAGE ?= 6_final
+HOLD_REFERENCE ?= $(SIGNOFF_OUT)/parasitics/$(HOLD_CORNER).spef
+HOLD_LOG = $(OWN_BUILD)/hold_compare/$(HOLD_STAGE)_$(HOLD_MODE)_$(HOLD_CORNER).log
+
+.PHONY: hold-compare
+hold-compare:
+	@mkdir -p $(OWN_BUILD)/hold_compare
+	@SIGNOFF_DEF=$(FLOW_BUILD)/$(HOLD_STAGE).def FLOW_SPEF=$(FLOW_BUILD)/$(HOLD_STAGE).spef \
+	    REFERENCE_SPEF=$(HOLD_REFERENCE) LIBERTY_DIR=$(FLOW_BUILD)/liberty ESTIMATE=$(ESTIMATE) \
+	    MODE=$(HOLD_MODE) CORNER=$(HOLD_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/compare_hold.tcl > $(HOLD_LOG) 2>&1; \
+	    status=$$?; grep -E '^(input|summary|count|estimate|COMPARE HOLD)' $(HOLD_LOG); \
+	    [ $$status -eq 0 ] && grep -q '^COMPARE HOLD DONE' $(HOLD_LOG)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.

@@ -308,20 +308,31 @@ dict for {kind number} $removed { puts [format "INFO %7d %s" $number $kind] }
 # Every SI pin, lockup latch input and scan_out port ends one segment, which begins at a scan
 # flop's QN, a lockup latch's Q or a scan_in port.
 set segments {}
+set capturing {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         lappend segments [[$inst findITerm SI] getNet]
+        lappend capturing $inst
     } elseif {[is_lockup $inst]} {
         lappend segments [[$inst findITerm D] getNet]
+        lappend capturing $inst
     }
 }
 foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend segments [$bterm getNet] }
+    if {[string match scan_out* [$bterm getName]]} {
+        lappend segments [$bterm getNet]
+        lappend capturing port
+    }
 }
 set histogram {}
 set segment_holds 0
 set bad_segments 0
-foreach net $segments {
+foreach relation {port leaf gate tree} {
+    dict set relation_segments $relation 0
+    dict set relation_holds $relation 0
+}
+set untraced_segments 0
+foreach net $segments capture $capturing {
     lassign [source_of $net] kind source passed
     set ok [expr {$kind eq "port" && [string match scan_in* $source]}]
     if {$kind eq "pin"} {
@@ -334,10 +345,56 @@ foreach net $segments {
     set holds [llength [lsearch -all -regexp [lmap inst $passed { $inst getName }] {^hold(_eco_)?[0-9]+$}]]
     dict incr histogram $holds
     incr segment_holds $holds
+
+    # Clock relation
+    # Each clock pin is followed up to its nearest clock gate, or to the clock port when it is
+    # ungated. Two ungated cells on different nets share no gate and count as tree. A segment
+    # with a bad start or an untraced clock pin is left out of every relation, so the relation
+    # check fails on it.
+    if {!$ok} {
+        incr untraced_segments
+        continue
+    }
+    if {$kind eq "port" || $capture eq "port"} {
+        set relation port
+    } else {
+        set clock_nets [lmap cell [list $source_inst $capture] { [$cell findITerm CLK] getNet }]
+        set gates {}
+        foreach clock_net $clock_nets {
+            lassign [source_of $clock_net] clock_kind clock_source
+            if {$clock_kind eq "pin" && [[$clock_source getMTerm] getName] eq "GCLK" &&
+                [string match ICG* [[[$clock_source getInst] getMaster] getName]]} {
+                lappend gates [[$clock_source getInst] getName]
+            } elseif {$clock_kind eq "port" && $clock_source in {clk reg_clk tck}} {
+                lappend gates ""
+            } else {
+                lappend gates untraced
+            }
+        }
+        if {"untraced" in $gates} {
+            incr untraced_segments
+            continue
+        }
+        lassign $clock_nets launch_clock capture_clock
+        lassign $gates launch_gate capture_gate
+        if {$launch_clock eq $capture_clock} {
+            set relation leaf
+        } elseif {$launch_gate ne "" && $launch_gate eq $capture_gate} {
+            set relation gate
+        } else {
+            set relation tree
+        }
+    }
+    dict incr relation_segments $relation
+    dict incr relation_holds $relation $holds
 }
 puts "HOLD_PER_SEGMENT buffers segments"
 foreach holds [lsort -integer [dict keys $histogram]] {
     puts [format "HOLD_PER_SEGMENT %2d %6d" $holds [dict get $histogram $holds]]
+}
+puts "SEGMENT_CLOCK relation segments hold_buffers"
+foreach relation {port leaf gate tree} {
+    puts [format "SEGMENT_CLOCK %-4s %6d %6d" $relation [dict get $relation_segments $relation] [dict get $relation_holds $relation]]
 }
 
 # CHECKS
@@ -356,6 +413,9 @@ result "scan segments" [expr {$bad_segments == 0 && [llength $segments] > 0}] \
     "[llength $segments] segments, $bad_segments not starting at a scan flop, lockup latch or scan_in"
 result "hold buffers on segments" [expr {$segment_holds == [dict get $count hold_scan]}] \
     "$segment_holds found from the segment ends, [dict get $count hold_scan] in class hold_scan, $hold_mixed also driving other pins"
+set relation_total [tcl::mathop::+ {*}[dict values $relation_segments]]
+result "segment clock relations" [expr {$relation_total == [llength $segments]}] \
+    "$relation_total segments in the relations, [llength $segments] found, $untraced_segments left out with a start or clock pin not traced"
 result "scan enable pins" [expr {$scan_enable_pins >= [dict get $count scan_flops]}] \
     "$scan_enable_pins SE pins reached from scan_en, [dict get $count scan_flops] scan flops"
 
