@@ -103,7 +103,9 @@ OWN_BUILD = build/own
 OWN_PINNED ?=  # CPU affinity, as PINNED
 SIGNOFF_NETLIST ?= $(lastword $(sort $(filter-out %/3_1_global_place.v,$(wildcard $(FLOW_BUILD)/[3-6]_*.v))))
 SIGNOFF_DEF ?= $(lastword $(sort $(filter-out %/3_1_global_place.def,$(wildcard $(FLOW_BUILD)/[3-6]_*.def))))
-SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+# The chains as the placement stitch left them describe stage 3 layouts, and the chains of the
+# clock tree stage's restitch every later one. SCAN_CHAINS names another file.
+chains_of = $(FLOW_BUILD)/$(if $(filter 3_%,$(notdir $(1))),scan_chains.txt,4_2_scan_chains.txt)
 
 # CELL MODELS FROM LIBERTY
 # The platform's Verilog covers RVT alone, so every flavour's cells are modelled from its
@@ -142,7 +144,7 @@ check-targets:
 	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }
 	@mkdir -p $(OWN_BUILD)/targets
 	@echo "layout $(SIGNOFF_DEF)"
-	@-PLACED_DEF=$(SIGNOFF_DEF) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	@-PLACED_DEF=$(SIGNOFF_DEF) SCAN_CHAINS=$(or $(SCAN_CHAINS),$(call chains_of,$(SIGNOFF_DEF))) SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_BUILD)/targets/check_floorplan.log 2>&1
 	@SIGNOFF_DEF=$(SIGNOFF_DEF) FLOORPLAN_REPORT=$(OWN_BUILD)/targets/check_floorplan.log PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init scripts/check_targets.tcl > $(OWN_BUILD)/targets/check_targets.log 2>&1; \

@@ -11,7 +11,7 @@ proc problem {text} { lappend ::problems $text }
 proc netlist_name {name} { string map {\\ {}} $name }
 
 # CHAINS AS STITCHED
-set chain_file [open $result_dir/scan_chains.txt]
+set chain_file [open $result_dir/4_2_scan_chains.txt]
 set chain_lines [split [read -nonewline $chain_file] \n]
 close $chain_file
 
@@ -41,14 +41,14 @@ foreach line $chain_lines {
         if {$key eq "chains"} { set chain_count $value }
     } elseif {$section eq "header" && [regexp {^(Each scan flop puts out|Flops are listed from)} $line]} {
     } else {
-        error "$result_dir/scan_chains.txt: unread line '$line'"
+        error "$result_dir/4_2_scan_chains.txt: unread line '$line'"
     }
 }
 if {$chain_count ne "16" || [dict size $elements] != 16} {
-    error "$result_dir/scan_chains.txt: 16 chains expected, header says '$chain_count', [dict size $elements] listed"
+    error "$result_dir/4_2_scan_chains.txt: 16 chains expected, header says '$chain_count', [dict size $elements] listed"
 }
 if {![info exists off_chain_count] || $off_chain_count != [llength $listed_off_chain]} {
-    error "$result_dir/scan_chains.txt: the off-chain list is missing or its count is wrong"
+    error "$result_dir/4_2_scan_chains.txt: the off-chain list is missing or its count is wrong"
 }
 
 # CLOCK OF A PIN

@@ -189,11 +189,9 @@ estimate_parasitics -placement
 report_clock_spread clk
 
 # TIMING REPAIR
-# Setup and hold are repaired at both corners together. Hold keeps a margin for the routed
-# wires; the macros ask 50 ps of hold at every input, which their Liberty states.
+# Setup is repaired at both corners together. Hold waits for the routed wires.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 

@@ -1,61 +1,42 @@
 source flow/setup.tcl
 load_stage 5_4_fill propagated
-
-# The routed database passes on unchanged unless the extracted wires show a miss.
-save_stage 6_1_eco
-
-# PARASITICS
-# The timer takes extracted parasitics only from a SPEF file.
-proc extract {} {
-    global result_dir
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $result_dir/6_1_eco.spef
-    read_spef $result_dir/6_1_eco.spef
-}
-extract
+read_routed_parasitics 5_4_fill
 report_corners
 
-# HOLD ENDPOINTS
-# Sign-off extracts the block again and reads hold up to a few picoseconds below this
-# extraction (a scan input at +3 ps here read -0.04 ps there, and a payload input at over
-# 8 ps here read -0.002 ps there), so every endpoint under 12 ps of hold slack at either
-# corner takes one buffer before its pin, where setup has 40 ps to spare at the slow corner.
-set hold_margin 12
-set endpoints {}
+# HOLD REPAIR
+# Hold is repaired once, here, on the routed wires as sign-off extracts them, so the margin only
+# covers the nets that the repair splits, which are timed on estimates until the next
+# extraction. In run r13 that extraction read the ends left under 20 ps at FF 0.1 ps above the
+# estimate on average and 3.3 ps below it at worst, and the repair left no end under 7 ps on
+# its estimate, so 2 ps keeps every end met at sign-off.
+set hold_margin 2
+
+# The platform's delay cells stay barred with its other small cells elsewhere. Here they give
+# a hold buffer's delay several times over in one cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+remove_fillers
+global_route -start_incremental
+if {[sta::worst_slack -max] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin $hold_margin
+
+# The slack that the repair left at each end under 20 ps, on its estimates, to be set beside
+# the extraction of the routed result.
+set estimate [open $result_dir/6_1_eco_hold_estimate.txt w]
 foreach corner $corners {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-                      -group_path_count 10000 -endpoint_path_count 1] {
-        set pin [$path pin]
-        if {[get_property $pin is_port]} continue
-        dict set endpoints [get_full_name $pin] [get_property $pin slack_max]
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 20 -group_path_count 1000000 -endpoint_path_count 1] {
+        puts $estimate "$corner [get_full_name [$path pin]] [$path slack]"
     }
 }
-set setup_slack [sta::worst_slack -max -corner slow]
-puts [format "routed: setup %.1f ps, %d endpoints under %d ps of hold" $setup_slack [dict size $endpoints] $hold_margin]
+close $estimate
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result_dir/6_1_eco_drc.rpt
 
-# REPAIR
-# Fillers come out, the edits are made, the new cells are legalized and the router takes up
-# only the nets that changed. Setup is repaired only where it misses, since a repair of paths
-# that meet would resize thousands of routed cells for area.
-if {$setup_slack < 0 || [dict size $endpoints]} {
-    remove_fillers
-    global_route -start_incremental
-    if {$setup_slack < 0} { repair_timing -setup }
-    set count 0
-    dict for {pin setup} $endpoints {
-        if {$setup < 40} { puts "hold: $pin left, setup slack $setup ps"; continue }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
-            -buffer_name hold_eco_[incr count] -net_name hold_eco_$count
-    }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result_dir/6_1_eco_drc.rpt
-    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-    global_connect
-    check_placement
-    check_design 1
-    save_stage 6_1_eco
+# FILL
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+check_design 1
 
-    extract
-    report_corners
-}
+report_design_area
+save_stage 6_1_eco

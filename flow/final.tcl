@@ -1,14 +1,7 @@
 source flow/setup.tcl
-load_stage 6_1_eco propagated
-
-# The database is written ahead of extraction, which drops the router's patches.
+load_stage 6_2_eco_shift propagated
+read_routed_parasitics 6_2_eco_shift
 save_stage 6_final
-
-# PARASITICS
-# The timer takes extracted parasitics only from a SPEF file.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $result_dir/6_final.spef
-read_spef $result_dir/6_final.spef
 
 # REPORTS
 report_design_area

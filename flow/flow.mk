@@ -5,11 +5,26 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES = rtl/cseg_pkg.sv $(filter-out rtl/cseg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 MODES = func shift capture mbist tap
-FLOW_SETUP = flow/setup.tcl flow/libraries.tcl
+
+# CLOCK GATE TIMING
+# The platform's clock gates pass CLK to GCLK only under their enable condition, and the timer
+# then drops the rising edge where case analysis holds scan_en at 1, so the registers behind
+# them go untimed in shift. The layout reads copies of the sequential libraries without that
+# condition, made here from the platform's files; a copy that equals its original fails.
+LAYOUT_LIBERTY = $(foreach flavour,LVT RVT,$(foreach corner,SS TT FF,\
+    $(FLOW_BUILD)/liberty/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(LAYOUT_LIBERTY): $(FLOW_BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	@! cmp -s $< $@.new || { echo "no clock gate condition found in $<"; exit 1; }
+	mv $@.new $@
+
+FLOW_SETUP = flow/setup.tcl flow/libraries.tcl $(LAYOUT_LIBERTY)
 
 # STAGES
 STAGES = 2_1_floorplan 2_2_pins 2_3_power_grid 2_4_scan_insert 3_1_global_place 3_2_scan_stitch 3_3_place \
-    4_1_clock_tree 4_2_shift_hold 5_1_global_route 5_2_detail_route 5_3_antenna 5_4_fill 6_1_eco 6_final
+    4_1_clock_tree 4_2_scan_restitch 5_1_global_route 5_2_detail_route 5_3_antenna 5_4_fill 6_1_eco 6_2_eco_shift 6_final
 STAGE_DATABASES = $(STAGES:%=$(FLOW_BUILD)/%.odb)
 STAGE_STAMPS = $(STAGES:%=$(FLOW_STAMPS)/%.hash)
 
@@ -21,12 +36,13 @@ STAGE_SCRIPT_3_1_global_place = global_place
 STAGE_SCRIPT_3_2_scan_stitch = scan_stitch
 STAGE_SCRIPT_3_3_place = place
 STAGE_SCRIPT_4_1_clock_tree = clock_tree
-STAGE_SCRIPT_4_2_shift_hold = shift_hold
+STAGE_SCRIPT_4_2_scan_restitch = scan_restitch
 STAGE_SCRIPT_5_1_global_route = global_route
 STAGE_SCRIPT_5_2_detail_route = detail_route
 STAGE_SCRIPT_5_3_antenna = antenna
 STAGE_SCRIPT_5_4_fill = fill
 STAGE_SCRIPT_6_1_eco = eco
+STAGE_SCRIPT_6_2_eco_shift = eco_shift
 STAGE_SCRIPT_6_final = final
 
 STAGE_INPUT_2_1_floorplan = $(FLOW_BUILD)/1_synth.v
@@ -37,13 +53,21 @@ STAGE_INPUT_3_1_global_place = $(FLOW_BUILD)/2_4_scan_insert.odb
 STAGE_INPUT_3_2_scan_stitch = $(FLOW_BUILD)/3_1_global_place.odb
 STAGE_INPUT_3_3_place = $(FLOW_BUILD)/3_2_scan_stitch.odb
 STAGE_INPUT_4_1_clock_tree = $(FLOW_BUILD)/3_3_place.odb
-STAGE_INPUT_4_2_shift_hold = $(FLOW_BUILD)/4_1_clock_tree.odb
-STAGE_INPUT_5_1_global_route = $(FLOW_BUILD)/4_2_shift_hold.odb
+STAGE_INPUT_4_2_scan_restitch = $(FLOW_BUILD)/4_1_clock_tree.odb
+STAGE_INPUT_5_1_global_route = $(FLOW_BUILD)/4_2_scan_restitch.odb
 STAGE_INPUT_5_2_detail_route = $(FLOW_BUILD)/5_1_global_route.odb
 STAGE_INPUT_5_3_antenna = $(FLOW_BUILD)/5_2_detail_route.odb
 STAGE_INPUT_5_4_fill = $(FLOW_BUILD)/5_3_antenna.odb
-STAGE_INPUT_6_1_eco = $(FLOW_BUILD)/5_4_fill.odb
-STAGE_INPUT_6_final = $(FLOW_BUILD)/6_1_eco.odb
+STAGE_INPUT_6_1_eco = $(FLOW_BUILD)/5_4_fill.odb $(FLOW_BUILD)/5_4_fill.spef
+STAGE_INPUT_6_2_eco_shift = $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.spef
+STAGE_INPUT_6_final = $(FLOW_BUILD)/6_2_eco_shift.odb $(FLOW_BUILD)/6_2_eco_shift.spef
+
+STAGE_HOOKS_3_2_scan_stitch = flow/scan.tcl
+STAGE_HOOKS_4_2_scan_restitch = flow/scan.tcl
+
+# The chain descriptions come with their stitch stages.
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/3_2_scan_stitch.odb ;
+$(FLOW_BUILD)/4_2_scan_chains.txt: $(FLOW_BUILD)/4_2_scan_restitch.odb ;
 
 # HASH STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns when
@@ -62,11 +86,21 @@ $(FLOW_STAMPS)/synth.hash: flow-stamp-check $(RTL_FILES)
 	$(call write_stamp,$(RTL_FILES) tools/synth.tcl flow/libraries.tcl $(SDC_FILES))
 
 .SECONDEXPANSION:
-$(STAGE_STAMPS): $(FLOW_STAMPS)/%.hash: flow-stamp-check $$(STAGE_INPUT_$$*)
+$(STAGE_STAMPS): $(FLOW_STAMPS)/%.hash: flow-stamp-check $$(STAGE_INPUT_$$*) $(LAYOUT_LIBERTY)
 	$(call write_stamp,$(STAGE_INPUT_$*) flow/$(STAGE_SCRIPT_$*).tcl $(FLOW_SETUP) $(SDC_FILES) $(STAGE_HOOKS_$*),$(STAGE_SETTINGS_$*))
 
 
 include tools/tools.mk
+
+# ROUTED PARASITICS
+# openroad extracts each routed stage from its DEF as sign-off does, with the platform's rules
+# and via resistances. The router's own extraction read about 17% more capacitance a net on the
+# release 1.0 layout, and so more hold slack than sign-off found.
+ROUTED_SPEFS = $(foreach stage,5_4_fill 6_1_eco 6_2_eco_shift 6_final,$(FLOW_BUILD)/$(stage).spef)
+
+$(ROUTED_SPEFS): $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl flow/libraries.tcl
+	STAGE=$* RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) openroad -exit -no_init -threads 1 \
+	    flow/extract.tcl > $(FLOW_BUILD)/$*_extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*_extract.log; exit 1; }
 
 # GDS
 # The routed DEF with the kit's cell layouts, merged by KLayout under the kit's layer map. The
@@ -132,7 +166,7 @@ flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_3_power_grid.odb
 flow-ci: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-place: $(FLOW_BUILD)/3_3_place.odb
-flow-route: $(FLOW_BUILD)/6_final.odb
+flow-route: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 flow-gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 flow-ir: $(FLOW_BUILD)/ir_drop.log
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 4_2_shift_hold propagated
+load_stage 4_2_scan_restitch propagated
 
 # GLOBAL ROUTE
 # Signals take M2 to M7 and clocks M4 to M7; M8 and M9 carry the supply alone.
@@ -11,7 +11,6 @@ estimate_parasitics -global_routing
 report_corners
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -7,7 +7,9 @@ set lef_dir $platform_dir/lef
 # Of RVT only the clock gate that the RTL instantiates is used.
 set logic_flavours {LVT SLVT}
 
-proc corner_libraries {corner} {
+# A layout session passes the folder of the clock-gate copies (see flow.mk), which replace the
+# platform's sequential libraries of the same names.
+proc corner_libraries {corner {sequential_dir ""}} {
     global lib_dir logic_flavours
     set files {}
     foreach flavour $logic_flavours {
@@ -16,8 +18,9 @@ proc corner_libraries {corner} {
             lappend files $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
         }
     }
-    lappend files $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-    lappend files $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+    set sequential_dir [expr {$sequential_dir eq "" ? $lib_dir : $sequential_dir}]
+    lappend files $sequential_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    lappend files $sequential_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     return $files
 }
 

@@ -1,94 +1,27 @@
 source flow/setup.tcl
+source flow/scan.tcl
 load_stage 3_1_global_place
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chain_count 16
 
-# CLOCK OF EACH FLOP
-# Follows the clock pin back through buffers, inverters and clock gates to its port, and
-# counts the inversions on the way.
-proc clock_of {iterm} {
-    set inverted 0
-    set net [$iterm getNet]
-    while {1} {
-        foreach bterm [$net getBTerms] { return [list [$bterm getName] $inverted] }
-        set driver [$net getFirstOutput]
-        if {$driver in {NULL ""}} { error "clock net [$net getName] has no driver" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-            if {[string match INV* $master] || [string match CKINV* $master]} { set inverted [expr {!$inverted}] }
-            set net [[$inst findITerm A] getNet]
-        } else {
-            error "clock of [[$iterm getInst] getName] passes [$inst getName] ($master)"
-        }
-    }
-}
-
-# SYNCHRONIZER STAGES
-# Every synchronizer sits behind a wrapper whose register is named stage. Its stages stay
-# together in a chain, first to last, so that a first stage feeds its own next stage and
-# nothing else, and no chain ends on one.
-proc synchronizer_of {name} {
-    if {[regexp {^(.*sync)\.stage\\?\[([0-9]+)\\?\]} $name -> prefix stage]} { return [list $prefix $stage] }
-    return {}
-}
-
-# SCAN FLOPS
-set flops {}
-set off_chain {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {![string match SDF* [$master getName]]} {
-        lappend off_chain [list [$inst getName] [$master getName]]
-        continue
-    }
-    set domain [clock_of [$inst findITerm CLK]]
-    if {[string match SDFL* [$master getName]]} { lset domain 1 [expr {![lindex $domain 1]}] }
-    if {[lindex $domain 1]} { error "[$inst getName] shifts on a falling edge, which the chains don't take" }
-    set location [$inst getLocation]
-    set core_clock [expr {[lindex $domain 0] eq "clk"}]
-    lappend flops [list $inst [lindex $location 0] [lindex $location 1] [lindex $domain 0] $core_clock]
-}
+lassign [scan_flops $block] flops off_chain
 set total [llength $flops]
-
-# UNITS
-# A unit is one flop, or the stages of one synchronizer in order, placed where its first
-# stage is.
-set units {}
-set stages_of [dict create]
-foreach entry $flops {
-    set synchronizer [synchronizer_of [[lindex $entry 0] getName]]
-    if {$synchronizer eq ""} {
-        lappend units [list $entry]
-    } else {
-        dict lappend stages_of [lindex $synchronizer 0] [list [lindex $synchronizer 1] $entry]
-    }
-}
-dict for {prefix stages} $stages_of {
-    lappend units [lmap stage [lsort -integer -index 0 $stages] { lindex $stage 1 }]
-}
-proc unit_field {unit index} { lindex $unit 0 $index }
+set units [scan_units $flops]
 
 # CHAIN ORDER
 # Units are cut by height into sixteen bands of equal flop count. In each band the register
 # port and TAP flops come first, at the west end near the scan pins; the core clock's flops
 # then run east along the upper half of the band and back west along the lower half. Each
 # chain therefore ends on a core flop, the clock that times scan_out outside shift, and
-# changes clock at most twice.
+# changes clock at most twice. The clock tree stage stitches the chains again by clock subtree.
 set units [lsort -command {apply {{a b} { expr {[lindex $a 0 2] - [lindex $b 0 2]} }}} $units]
 set chains {}
 set band {}
-set band_flops 0
 set placed_flops 0
 set chain 0
 foreach unit $units {
     lappend band $unit
-    incr band_flops [llength $unit]
     incr placed_flops [llength $unit]
     if {$placed_flops >= ($chain + 1) * $total / $chain_count || $placed_flops == $total} {
         set other [lsearch -all -inline -index {0 4} -integer $band 0]
@@ -98,68 +31,18 @@ foreach unit $units {
         set by_height [lsort -command {apply {{a b} { expr {[lindex $a 0 2] - [lindex $b 0 2]} }}} $core]
         set lower [lsort -decreasing -command {apply {{a b} { expr {[lindex $a 0 1] - [lindex $b 0 1]} }}} [lrange $by_height 0 [expr {$half - 1}]]]
         set upper [lsort -command {apply {{a b} { expr {[lindex $a 0 1] - [lindex $b 0 1]} }}} [lrange $by_height $half end]]
-        set order [concat $other $upper $lower]
-
-        # The chain ends on a single core flop: the nearest one to the end moves there.
-        set end [expr {[llength $order] - 1}]
-        while {[llength [lindex $order $end]] > 1 || ![unit_field [lindex $order $end] 4]} { incr end -1 }
-        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
-
-        lappend chains [concat {*}$order]
+        lappend chains [concat {*}[end_on_core_flop [concat $other $upper $lower]]]
         set band {}
-        set band_flops 0
         incr chain
     }
 }
 if {[llength $chains] != $chain_count} { error "cut [llength $chains] chains, not $chain_count" }
 
 # STITCHING
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} { error "no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
-    set previous_net [port_net "scan_in\[$chain\]"]
-    set previous_domain ""
-    set previous_clock_net NULL
-    set lockups 0
-    set lines {}
-    foreach entry $order {
-        lassign $entry inst x y domain
-        set si_net $previous_net
-        if {$previous_domain ne "" && $domain ne $previous_domain} {
-            # Lockup latch on the launching clock, open while it is low: the data move half a
-            # cycle later, so a late capture clock in the next domain can't take them early.
-            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-            $latch setLocation $x $y
-            $latch setPlacementStatus PLACED
-            [$latch findITerm D] connect $previous_net
-            [$latch findITerm CLK] connect $previous_clock_net
-            set si_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-            [$latch findITerm Q] connect $si_net
-            lappend lines "  lockup [$latch getName] from $previous_domain to $domain"
-            incr lockups
-        }
-        [$inst findITerm SI] connect $si_net
-        lappend lines "  [$inst getName] $domain"
-        set previous_net [[$inst findITerm QN] getNet]
-        if {$previous_net eq "NULL"} {
-            set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-            [$inst findITerm QN] connect $previous_net
-        }
-        set previous_domain $domain
-        set previous_clock_net [[$inst findITerm CLK] getNet]
-    }
+    lassign [stitch_chain $block $chain $order [port_net $block "scan_in\[$chain\]"]] last_net lockups lines
 
     # The RTL ties scan_out low; the chain end takes the port over from the tie cell.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -172,34 +55,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         if {[llength [$tie_net getITerms]] == 0} { odb::dbNet_destroy $tie_net }
     }
-    $out_port connect $previous_net
+    $out_port connect $last_net
     lappend report "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $order] flops, $lockups lockup latches"
     lappend report {*}$lines
 }
 global_connect
 
-# CHAIN DESCRIPTION
+write_chain_description $result_dir/scan_chains.txt $chains $report $off_chain
 set lengths [lmap order $chains { llength $order }]
-set description [open $result_dir/scan_chains.txt w]
-puts $description "chains $chain_count"
-puts $description "flops $total"
-puts $description "shortest [tcl::mathfunc::min {*}$lengths]"
-puts $description "longest [tcl::mathfunc::max {*}$lengths]"
-puts $description "Each scan flop puts out the complement of its scan input, so a chain of n flops inverts n times."
-puts $description "Flops are listed from scan_in to scan_out."
-puts $description ""
-foreach line $report { puts $description $line }
-puts $description ""
-puts $description "off chain: [llength $off_chain]"
-foreach entry $off_chain {
-    lassign $entry name master
-    if {[string match DFFASRHQN* $master]} {
-        puts $description "  $name $master: TAP register with an asynchronous reset on trst_n, which has no scan twin; the TAP keeps its state through scan test"
-    } else {
-        puts $description "  $name $master: no scan twin"
-    }
-}
-close $description
 puts "scan stitch: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 
 check_design 0

@@ -8,12 +8,15 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
 # CORNERS
 # A session loads the slow and fast corners, or those that CORNERS names. The macros have one
-# typical view, which serves every corner under the SDC's wider derate.
+# typical view, which serves every corner under the SDC's wider derate. The sequential cells
+# come from the copies without the clock gates' enable condition, so registers behind a gate
+# that scan_en holds open stay timed in shift.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 set corner_libraries_of {slow SS typical TT fast FF}
 define_corners {*}$corners
 foreach corner $corners {
-    foreach lib [concat [corner_libraries [dict get $corner_libraries_of $corner]] $macro_libraries] {
+    set libraries [corner_libraries [dict get $corner_libraries_of $corner] $result_dir/liberty]
+    foreach lib [concat $libraries $macro_libraries] {
         read_liberty -corner $corner $lib
     }
 }
@@ -27,6 +30,14 @@ proc load_stage {name {clocks ideal} {constraints flow}} {
     if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
     read_sdc constraints/$constraints.sdc
     set_wire_values
+}
+
+# ROUTED PARASITICS
+# The routed stages time on the SPEF that the extraction step wrote from the stage's DEF, read
+# once for each corner.
+proc read_routed_parasitics {name} {
+    global result_dir
+    foreach corner $::corners { read_spef -corner $corner $result_dir/$name.spef }
 }
 
 proc save_stage {name} {

@@ -1,10 +1,14 @@
 include = "signoff/caledonia_seg.limits.toml"
 design = "design.json"
 
+# The flow's results; -D flow=FOLDER times a layout built elsewhere.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # OUTLINE
 # Fixed at RTL freeze: a core of 420.012 x 104.22 um in a die of 422.172 x 106.38 um.
