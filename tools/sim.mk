@@ -31,7 +31,7 @@ endef
 # SCAN SHIFT ON THE NETLIST
 scan-shift:
 	$(call netlist_file_list,scan_shift,tb/scan_shift_tb.sv)
-	@tclsh scripts/scan_chain_args.tcl $(SCAN_CHAINS) > $(OWN_BUILD)/scan_shift/chains.args
+	@tclsh scripts/scan_chain_args.tcl $(or $(SCAN_CHAINS),$(call chains_of,$(SIGNOFF_NETLIST))) > $(OWN_BUILD)/scan_shift/chains.args
 	@cd $(OWN_BUILD)/scan_shift && $(NETLIST_SIM) -f files.f -f chains.args --top scan_shift_tb --seed 1 > scan_shift.log 2>&1; \
 	    status=$$?; grep -E '(PASS|FAIL) chain|SCAN SHIFT' scan_shift.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' scan_shift.log; then grep -q 'SCAN SHIFT' scan_shift.log || tail -3 scan_shift.log; exit 1; fi

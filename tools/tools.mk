@@ -66,8 +66,8 @@ $(VIEW_DIR)/caledonia_seg_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW
 	VIEW=mode MODE=$* $(VIEW_SESSION) > $(VIEW_DIR)/logs/mode_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/mode_$*.log; exit 1; }
 	sh tools/check_log.sh $(VIEW_DIR)/logs/mode_$*.log
 
-# The chain list that the scan stitch stage wrote is checked against the final database.
-$(VIEW_DIR)/caledonia_seg_chains.txt: $(FLOW_BUILD)/6_final.odb flow/chain_description.tcl
+# The chain list that the clock tree stage's restitch wrote is checked against the final database.
+$(VIEW_DIR)/caledonia_seg_chains.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/4_2_scan_chains.txt flow/chain_description.tcl
 	@mkdir -p $(VIEW_DIR)/logs
 	VIEW_DIR=$(VIEW_DIR) RESULT_DIR=$(FLOW_BUILD) $(PINNED) $(LAYPNR) -exit flow/chain_description.tcl > $(VIEW_DIR)/logs/chains.log 2>&1 \
 	    || { grep -E '^(FAIL|Error|\[ERROR)' $(VIEW_DIR)/logs/chains.log || tail -5 $(VIEW_DIR)/logs/chains.log; exit 1; }
