@@ -7,9 +7,9 @@ report_corners
 # Hold is repaired once, here, on the routed wires as sign-off extracts them, so the margin only
 # covers the nets that the repair splits, which are timed on estimates until the next
 # extraction. In run r13 that extraction read the ends left under 20 ps at FF 0.1 ps above the
-# estimate on average and 3.3 ps below it at worst, and the repair left no end under 7 ps on
-# its estimate, so 2 ps keeps every end met at sign-off.
-set hold_margin 2
+# estimate on average and 3.3 ps below it at worst, so the margin is 3.5 ps. Only ends that
+# miss the margin are repaired; the router's own option for that is in HOLD_REPAIR_ARGS.
+set hold_margin 3.5
 
 # The platform's delay cells stay barred with its other small cells elsewhere. Here they give
 # a hold buffer's delay several times over in one cell.
@@ -17,7 +17,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 remove_fillers
 global_route -start_incremental
 if {[sta::worst_slack -max] < 0} { repair_timing -setup }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[stage_options HOLD_REPAIR_ARGS]
 
 # The slack that the repair left at each end under 20 ps, on its estimates, to be set beside
 # the extraction of the routed result.

@@ -29,16 +29,16 @@ if {$timed_scan_inputs != $scan_flops || $timed_lockups != $lockups} { error "sc
 # that cross between them through the lockup latches and on rst_n, which the flow's own
 # constraints leave out as asynchronous. Setup has 5 ns to spare in this mode, but the delay
 # added here lies on the same paths in operation too; there only a scan input into another
-# clock's flop was tight, and the chains no longer start on one. The margin is that of the
-# operating-mode repair.
-set hold_margin 2
+# clock's flop was tight, and the chains no longer start on one. The margin and the ends
+# repaired are those of the operating-mode repair.
+set hold_margin 3.5
 
 # The platform's delay cells stay barred with its other small cells elsewhere. Here they give
 # a hold buffer's delay several times over in one cell.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[stage_options HOLD_REPAIR_ARGS]
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result_dir/6_2_eco_shift_drc.rpt

@@ -21,6 +21,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend starts $net
 
+    # A buffer whose output also feeds logic belongs to that logic and stays on its net.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set end $out_port
     set net [$out_port getNet]
@@ -29,6 +30,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$driver in {NULL ""}} { error "scan_out\[$chain\] has no driver" }
         set inst [$driver getInst]
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] + [llength [$net getBTerms]] != 1} break
         set end [$inst findITerm A]
         set net [$end getNet]
     }
@@ -47,10 +50,10 @@ foreach entry $flops { [[lindex $entry 0] findITerm SI] disconnect }
 set total [llength $flops]
 
 # CLOCK SUBTREES
-# Flops are grouped by the net on their clock pin, so by leaf buffer or clock gate output, and
-# leaves by the clock gate above them, else by the net that feeds their buffer. A segment
-# within a group has one clock path up to that buffer, and the hold checks along it keep the
-# whole derate of the shared path as pessimism credit.
+# Flops are grouped by the net on their clock pin, so by leaf buffer or clock gate output. A
+# segment within a group has one clock path up to that buffer, and its hold check keeps the
+# whole derate of the shared path as pessimism credit. The clock gate above each leaf, else the
+# net that feeds its buffer, is found for the segment count below.
 proc gate_above {net} {
     set driver [$net getFirstOutput]
     if {$driver in {NULL ""}} { return [$net getName] }
@@ -118,21 +121,32 @@ if {[dict size $members_of] != $chain_count} { error "cut [dict size $members_of
 # CHAIN ORDER
 # The register port and TAP leaves come first, from west to east. The core clock's leaves of
 # the upper half of the chain then run east and those of the lower half back west, so a chain
-# starts and ends near its scan pins. Along each pass the leaves under one clock gate follow
-# each other, and within a leaf the flops go in the direction of the pass.
-proc pass {parts direction} {
-    set clusters [dict create]
-    foreach part $parts { dict lappend clusters [lindex $part 1] $part }
-    set cluster_x [dict create]
-    dict for {gate cluster} $clusters {
-        dict set cluster_x $gate [lindex [centroid [concat {*}[lmap part $cluster { lindex $part 2 }]]] 0]
-    }
-    set keyed [lmap part $parts { list [dict get $cluster_x [lindex $part 1]] [lindex [centroid [lindex $part 2]] 0] $part }]
+# starts and ends near its scan pins. Within a leaf the flops follow the nearest neighbour,
+# starting next to where the previous leaf ended.
+proc distance {unit x y} { expr {abs([unit_field $unit 1] - $x) + abs([unit_field $unit 2] - $y)} }
+
+proc pass {parts direction from} {
+    set keyed [lsort -real -$direction -index 0 [lmap part $parts { list [lindex [centroid [lindex $part 2]] 0] $part }]]
     set order {}
-    foreach item [lsort -real -$direction -index 0 [lsort -real -$direction -index 1 $keyed]] {
-        set part [lindex $item 2]
-        set by_x [lsort -$direction -command {apply {{a b} { expr {[lindex $a 0 1] - [lindex $b 0 1]} }}} [lindex $part 2]]
-        lappend order {*}$by_x
+    lassign $from x y
+    if {$from eq "" && [llength $keyed]} {
+        set x [expr {$direction eq "increasing" ? -1e12 : 1e12}]
+        set y [lindex [centroid [lindex $keyed 0 1 2]] 1]
+    }
+    foreach item $keyed {
+        set left [lindex $item 1 2]
+        while {[llength $left]} {
+            set nearest 0
+            set nearest_distance inf
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                set step [distance [lindex $left $index] $x $y]
+                if {$step < $nearest_distance} { set nearest $index; set nearest_distance $step }
+            }
+            set unit [lindex $left $nearest]
+            set left [lreplace $left $nearest $nearest]
+            lappend order $unit
+            lassign [lrange [lindex $unit end] 1 2] x y
+        }
     }
     return $order
 }
@@ -150,10 +164,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set part [list $key [dict get $gate_of $key] $part_units]
         if {[lindex $key 0] eq "clk"} { lappend core $part } else { lappend other $part }
     }
-    set other [lsort -index {0 0} $other]
     set other_order {}
     foreach domain [lsort -unique [lmap part $other { lindex $part 0 0 }]] {
-        lappend other_order {*}[pass [lsearch -all -inline -index {0 0} $other $domain] increasing]
+        lappend other_order {*}[pass [lsearch -all -inline -index {0 0} $other $domain] increasing {}]
     }
 
     set core_flops [tcl::mathop::+ 0 {*}[lmap part $core { llength [concat {*}[lindex $part 2]] }]]
@@ -164,7 +177,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$counted < $core_flops / 2} { lappend lower $part } else { lappend upper $part }
         incr counted [llength [concat {*}[lindex $part 2]]]
     }
-    set order [concat [pass $upper increasing] [pass $lower decreasing]]
+    set east_pass [pass $upper increasing {}]
+    set last [lindex $east_pass end end]
+    set order [concat $east_pass [pass $lower decreasing [lrange $last 1 2]]]
 
     # A chain with register port or TAP flops still opens on a core flop. Outside shift, a scan
     # input into another clock's flop is held to the crossing's one-period bound counted from
