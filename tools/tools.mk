@@ -19,6 +19,8 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.hash
 # Each stage reads the database of the one before and writes its own. The router's own
 # options and hook scripts reach a stage under ORFS's variable names.
 STAGE_SETTINGS_4_1_clock_tree = CTS_ARGS="-max_skew 50"
+STAGE_SETTINGS_6_1_eco = HOLD_REPAIR_ARGS="-hold_missed_only"
+STAGE_SETTINGS_6_2_eco_shift = HOLD_REPAIR_ARGS="-hold_missed_only"
 
 $(STAGE_DATABASES): $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.hash
 	$(STAGE_SETTINGS_$*) RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(LAYPNR) -exit flow/$(STAGE_SCRIPT_$*).tcl \
