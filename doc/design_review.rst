@@ -3,7 +3,8 @@ caledonia_seg design review
 
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, and who worked concrete cases through it. A second reading of the plan later
-added findings 14 to 16. Each row gives the failing case, its severity, the fix now in
+added findings 14 to 16, and a reading of the change for release 1.1 (chains stitched
+again by clock leaf, hold repaired only on the routed block) added findings 17 to 22. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -128,3 +129,52 @@ named by their ``+test`` argument.
        the interface note and integration notes say so; the bench's sink models it.
      - bench ``resets``: the sink discards the cut packet, and the next packet must
        start clean (it fails on an output valid kept through the reset)
+   * - 17
+     - The interface note fixed which chains hold ``reg_clk`` and ``tck`` flops, their
+       lengths and nine lockup latches; after the second stitch a chain's members follow
+       the height of its clock leaves, so a scan test written from the note fails on the
+       first positions of those chains and on the latch count.
+     - serious
+     - The interface note gives the rules (every chain opens and ends on a ``clk`` flop, a
+       latch at each change of clock) and the figures of the release, and the chain
+       description gives each chain.
+     - scan shift on the final netlist, which reads the chain list; the chain description
+       view, checked against the final database
+   * - 18
+     - Ordering each pass by clock gate first let two gates with overlapping leaves send a
+       chain back west, with segments of up to about 185 um that are timed at core speed
+       outside shift.
+     - minor
+     - Leaves are taken by x along each pass, and the flops of a leaf by nearest neighbour
+       from where the previous leaf ended.
+     - run r13: longest segment 136 um, scan wire 47.7 mm against 71.7 mm before the fix;
+       sign-off ``slack`` in every mode
+   * - 19
+     - The hold margin of 2 ps lay below the largest error of the repair's own estimates
+       (3.3 ps at FF), so an end left just above the margin could miss at sign-off.
+     - minor
+     - The margin is 3.5 ps, and only ends that miss it on the extracted wires are
+       repaired.
+     - sign-off ``slack``, hold in every mode and corner; ``make hold-compare`` with the
+       repair's estimates
+   * - 20
+     - The operating and shift repairs each protect setup only under their own
+       constraints, and nothing times the other modes between them and sign-off.
+     - minor
+     - None in the flow. Sign-off times every mode at every corner on the final layout,
+       and ``make flow-report`` does so with the flow's parasitics.
+     - sign-off ``slack``, every mode and corner
+   * - 21
+     - ``scan_en`` is held by case analysis in every mode, so its tree to the scan flops and
+       clock gates is never timed against its 5 ns budget.
+     - minor
+     - Open. It was so in release 1.0 as well; a check-only shift mode with ``scan_en``
+       free would time it.
+     - none
+   * - 22
+     - The plan described the second stitch but not the hold repair on the routed block
+       or its margin.
+     - minor
+     - The plan's section Hold gives both, with the margin's basis.
+     - this document
+

@@ -706,7 +706,7 @@ Shift
 
 * ``clk``, ``reg_clk`` and ``tck`` all pulse in shift, in phase, at 10 ns (100 MHz). The
   only ``tck`` flops on the chains are the four stages of the two BIST status
-  synchronizers, at the start of chain 4.
+  synchronizers, two in chain 0 and two in chain 6.
 * Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
   a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
   rising edge until the next.
@@ -718,10 +718,11 @@ Shift
   loads the bit shifted in inverted ``k - 1`` times, and the value it captures reaches
   ``scan_out`` inverted ``n - k + 1`` times. The chains of 1,070 flops therefore pass a
   bit from ``scan_in`` to ``scan_out`` unchanged, and those of 1,071 invert it.
-* Chains 4 and 8 to 15 begin with flops of ``tck`` (chain 4) or ``reg_clk`` (chains 8 to
-  15) and go on to ``clk`` through one lockup latch each, nine in all. The latch is open
-  while its launching clock is low, so it adds no shift cycle and no inversion. Every
-  chain ends on a ``clk`` flop.
+* Every chain opens and ends on a ``clk`` flop. Chains 0, 6, 10 and 12 to 15 pass after
+  their first flop to ``tck`` (chains 0 and 6) or ``reg_clk`` (chains 10 and 12 to 15)
+  through a lockup latch and come back to ``clk`` through a second, fourteen latches in
+  all. A latch is open while its launching clock is low, so it adds no shift cycle and no
+  inversion. The scan chain description gives each chain's flops and latches in order.
 
 Capture
 ~~~~~~~

@@ -211,6 +211,25 @@ alone, and every output goes to a flop first, so a macro path holds one mux and 
 and is short. The 50 ps hold at each macro input needs a few hold buffers in the
 staging channels.
 
+Hold
+~~~~
+
+Hold is repaired once, on the routed block, on parasitics extracted as sign-off extracts
+them: first under the operating constraints and then under the shift constraints, where
+the three clocks run in phase and the chains cross between them. Estimates from the
+placement or the global routes are not used for hold: release 1.0 repaired on them with
+margins, and 5,657 of its 6,403 buffered scan segments met hold on the routed wires
+without their buffers. The repair times the nets
+that it splits on estimates until the next extraction, and its margin of 3.5 ps covers the
+largest error of those estimates seen in the flow (3.3 ps at FF). Only ends that miss the
+margin on the extracted wires are repaired; those that meet it keep their slack as it is.
+
+A scan segment has only a flop's clock-to-output, about 33 ps at FF, against the scan
+input's hold time, the 8 ps uncertainty, and the skew and derate of the clock branches
+that the two flops do not share. Within one leaf of the tree those branches are a few
+microns of wire and the segment keeps about 18 ps without a buffer, so the chains are
+stitched by clock leaf (see Test).
+
 Resets
 ------
 
@@ -274,9 +293,13 @@ Test
 Every flop is a scan flop except the TAP controller, instruction register and data
 registers, which reset asynchronously on ``trst_n`` and stay off the chains so that the
 TAP keeps its state in test. The clock gates take ``scan_en`` as their test enable.
-Sixteen chains are stitched by placement after a first global placement, with lengths
-within 1% of each other and a lockup latch wherever a chain passes from one clock to
-another. No chain ends on a synchronizer's first stage. ``scan_mode`` blocks the start
+Sixteen chains are stitched by placement after a first global placement and stitched
+again once the clock tree is built. The second stitch takes whole clock leaves by height,
+so that consecutive flops share a leaf buffer or clock gate wherever the placement allows,
+and a scan segment keeps the pessimism credit of its common clock path. Chain lengths are
+within 1% of each other, with a lockup latch wherever a chain passes from one clock to
+another. Every chain opens and ends on a ``clk`` flop, and none ends on a synchronizer's
+first stage. ``scan_mode`` blocks the start
 of a BIST run.
 
 Memory BIST runs March C- on all ten macros at once, each over its own depth, from one
