@@ -82,6 +82,24 @@ hold-compare:
 	    status=$$?; grep -E '^(input|summary|count|estimate|COMPARE HOLD)' $(HOLD_LOG); \
 	    [ $$status -eq 0 ] && grep -q '^COMPARE HOLD DONE' $(HOLD_LOG)
 
+# FUNCTIONAL HOLD BUFFERS
+# The functional hold paths through hold buffers of a routed stage in one mode at one corner,
+# with the terms of each check and the slack that each would have without its buffers, so
+# that the need for the buffers can be traced to its cause.
+HOLD_PATHS_MODE ?= func
+HOLD_PATHS_CORNER ?= FF
+HOLD_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/$(HOLD_PATHS_CORNER).spef
+HOLD_PATHS_LOG = $(OWN_BUILD)/hold_paths/$(HOLD_STAGE)_$(HOLD_PATHS_MODE)_$(HOLD_PATHS_CORNER).log
+
+.PHONY: hold-paths
+hold-paths:
+	@mkdir -p $(OWN_BUILD)/hold_paths
+	@SIGNOFF_DEF=$(FLOW_BUILD)/$(HOLD_STAGE).def SPEF=$(HOLD_PATHS_SPEF) LIBERTY_DIR=$(FLOW_BUILD)/liberty \
+	    MODE=$(HOLD_PATHS_MODE) CORNER=$(HOLD_PATHS_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/report_hold_paths.tcl > $(HOLD_PATHS_LOG) 2>&1; \
+	    status=$$?; grep -E '^(input|path|count|check|HOLD PATHS)' $(HOLD_PATHS_LOG); \
+	    [ $$status -eq 0 ] && grep -q '^HOLD PATHS DONE' $(HOLD_PATHS_LOG)
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
 CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
