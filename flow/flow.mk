@@ -167,7 +167,7 @@ flow-floorplan: $(FLOW_BUILD)/2_3_power_grid.odb
 flow-ci: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-place: $(FLOW_BUILD)/3_3_place.odb
 flow-route: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
-flow-gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+flow-gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/6_final.spef
 flow-ir: $(FLOW_BUILD)/ir_drop.log
 
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
