@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner in ``func`` unless the
 record says otherwise. A record of each run that decided something is beside this file.
 
-``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r10, and the
+``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r14 (before that r10), and the
 sign-off's ``record`` check compares every later whole run with it. The pictures are
 the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
 
@@ -137,3 +137,23 @@ the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
      - 0
      - 0 (router); DRC deck clean
      - 11,740 cells; die 44,911
+   * - r13, hold-buffer recovery, seven builds
+     - 60a55a9 to 20ce126, with the work in between
+     - GDS; sign-off slack on r13.2 (FAIL, setup -68.5 ps) and r13.3 (pass); whole
+       sign-off on r13.3 (FAIL: equiv, rtl)
+     - +44.1 (r13.3, sign-off)
+     - 0
+     - +9.1 (r13.3, FF)
+     - 0
+     - 0 (router)
+     - 10,853.7 (r13.7)
+   * - r14, whole sign-off with recording
+     - 3ca3a03
+     - whole sign-off: SIGNOFF PASS (29 passed); own checks pass
+     - +48.3
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 10,853.7 cells; die 44,911
+
