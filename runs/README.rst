@@ -156,4 +156,13 @@ the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
      - 0
      - 0 (router); DRC deck clean
      - 10,853.7 cells; die 44,911
+   * - r15, release 1.1 from a clean checkout, eight CPUs
+     - e9eb70e
+     - whole sign-off with the release bars: SIGNOFF PASS; own checks pass
+     - +48.3
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 10,853.7 cells; die 44,911
 
