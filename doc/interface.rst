@@ -193,7 +193,9 @@ erases them (see `Memory BIST`_).
      - IPv6 flow label
    * - ``[125:118]``
      - IPv6 hop limit, or IPv4 time to live
-   * - ``[127:126]``
+   * - ``[126]``
+     - MigReq, sent as BTH M
+   * - ``[127]``
      - reserved, read as written
 
 .. list-table:: Address vector, 64 entries of 256 bits
@@ -231,6 +233,12 @@ its address vector, gives the message ``n = max(1, ceil(length / MTU))`` packets
 PSNs from the QP context's next PSN upwards (modulo 2\ :sup:`24`), and writes
 ``next PSN + n`` back. The message's packets carry ``MTU`` bytes of payload each, the
 last one the rest. A zero-length message is one packet without payload.
+
+Every packet of a message carries as BTH M the MigReq bit (``[126]``) that intake read with
+the rest of the message's QP context, so all packets of one message carry the same M. A
+register write to the QP context while a message is active therefore changes M from the next
+message that intake takes. M is not a variant field, and the ICRC covers it. Releases 1.0 and
+1.1 send M 0 on every packet.
 
 .. list-table:: Opcodes (reliable connection)
    :header-rows: 1
@@ -281,7 +289,8 @@ to three pad bytes of zero to make the payload a multiple of four bytes, and the
      - source port from the QP context, destination port 4791, length, checksum 0
    * - BTH
      - opcode; SE set on the last or only packet of a request whose solicited bit is set
-       and whose kind is SEND, SEND with immediate or WRITE with immediate; M 0; PadCnt;
+       and whose kind is SEND, SEND with immediate or WRITE with immediate; M from the
+       message's QP context; PadCnt;
        TVer 0; P_Key; reserved byte 0; destination QP; AckReq set on the last or only
        packet; reserved bits 0; PSN
    * - RETH
@@ -451,9 +460,18 @@ context and intake's update of the same context therefore take effect in grant o
 * if intake is granted first, the message uses the old PSN and the register write then
   replaces the whole entry, so the next message starts at the written PSN.
 
-When both ask in the same cycle the register port is granted first. A register write to
-a gather entry does not wait for messages that use it; software must not rewrite an
-entry that an active message uses, and should use gather-entry write requests instead.
+When both ask in the same cycle the register port is granted first.
+
+Software may change MigReq only on a quiesced QP. No request of the QP may have been
+posted since its last packet left, and the entry must have been read after that point.
+Intake writes the next PSN back for every message it takes, and a register write replaces
+the whole entry, next PSN included. A read-modify-write of a live QP can therefore write
+back an old next PSN, and the QP then sends PSNs again that have already been sent, which
+the responder drops as duplicates.
+
+A register write to a gather entry does not wait for messages that use it; software must
+not rewrite an entry that an active message uses, and should use gather-entry write
+requests instead.
 
 Test access port and memory BIST
 --------------------------------
