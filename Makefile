@@ -4,6 +4,7 @@ SHELL = /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
+include eco/eco.mk
 
 # BUILD
 .PHONY: all
@@ -15,16 +16,33 @@ all: flow-gds views
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 # after a change that moves them. The release target adds the command's release bars, under
 # which nothing may be open.
+#
+# Release 1.2 is release 1.1's routed database with the MigReq ECO, under its own
+# configuration. LEVEL=base signs off release 1.1's own configuration and layout instead.
 SIGNOFF_CORES = 8
+LEVEL ?= eco
+ifeq ($(LEVEL),base)
+SIGNOFF_CONFIG = signoff/caledonia_seg.toml
 SIGNOFF_OUT = build/signoff/caledonia_seg
+SIGNOFF_BUILD = flow-gds views
+LEVEL_MAKE = $(MAKE) --no-print-directory
+else
+SIGNOFF_CONFIG = $(ECO_CONFIG)
+SIGNOFF_OUT = build/signoff/caledonia_seg-eco
+SIGNOFF_BUILD = eco-views eco-base-def
+LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_BUILD)/own SIM_BUILD=$(ECO_BUILD)/sim \
+    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_NETLIST=$(ECO_BUILD)/6_final.v SIGNOFF_DEF=$(ECO_BUILD)/6_final.def
+endif
 
-signoff: flow-gds views
+# The cell count classes release 1.1's cells by the stage that added them, so it runs at that
+# level alone.
+signoff: $(SIGNOFF_BUILD)
 	@status=0; \
-	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/caledonia_seg.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
-	$(MAKE) --no-print-directory path-report || status=1; \
-	$(MAKE) --no-print-directory count-cells || status=1; \
+	$(LEVEL_MAKE) xcheck-rtl || status=1; \
+	$(LEVEL_MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	$(LEVEL_MAKE) path-report SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(if $(filter base,$(LEVEL)),$(MAKE) --no-print-directory count-cells || status=1;) \
 	exit $$status
 
 # The command compares a release with the recorded figures and records none itself, so a
@@ -33,11 +51,14 @@ release:
 	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
-signoff-ci:
-	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+# Release 1.1's RTL and bench are locked, so its function checks give way to those of the ECO's
+# patched copy.
+signoff-ci: eco-src
+	signoff run signoff/caledonia_seg.toml --only lock,design --out build/signoff-ci
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
-bench:
-	signoff run signoff/caledonia_seg.toml --only design,bench --out build/signoff-bench
+bench: eco-src
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff-bench
 
 # WORST PATHS BY CLASS
 # Register, macro-output and macro-input paths of func at SS on the sign-off command's own
@@ -102,7 +123,7 @@ hold-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
+CHECK_STEPS = signoff-ci test-model eco-test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
 
 .PHONY: check
 check:

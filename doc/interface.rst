@@ -714,8 +714,10 @@ Scan test runs with ``scan_mode`` at 1 throughout, ``scan_en`` at 1 for shift an
 the capture cycle. Both are 0 in operation. In the block, ``scan_mode`` only blocks the
 start of a memory BIST run, and ``scan_en`` is the test enable of every clock gate.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,123 scan flops.
-Chains 5, 10 and 15 hold 1,071 flops and the others 1,070. The scan chain description
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,128 scan flops.
+Chains 5, 7 to 12 and 15 hold 1,071 flops and the others 1,070. Releases 1.0 and 1.1 have
+17,123, with only chains 5, 10 and 15 of 1,071, and release 1.2 adds one MigReq flop to
+each of chains 7, 8, 9, 11 and 12. The scan chain description
 among the hand-off views (``caledonia_seg_chains.txt``) lists each chain's ports, length
 and lockup latches, and its flops in shift order with their clocks.
 

@@ -417,3 +417,102 @@ request-queue regfiles (two clock pins, 5.8 mW in Liberty at the workload) are c
 of the block. They get their own M5, M6 and M7 straps down from the M8 straps, and stand
 between the VDD bump at x 175 um and the VSS bump at x 225 um of the upper row, so that
 neither rail carries their current far on M8 and M9.
+
+
+Release 1.2: MigReq ECO
+-----------------------
+
+Release 1.2 sends BTH M from bit ``[126]`` of the QP context (interface note, section
+Messages and packets). It is a functional ECO on release 1.1's routed database. Release
+1.1's RTL, bench, flow, constraints and model stay as they are, so make still rebuilds its
+DEF byte for byte. The RTL, bench and model changes are patches in ``eco/`` that make
+applies to a copy in ``build/eco/src``, and the ECO has its own sign-off configuration,
+``caledonia_seg-eco``, under the same limits.
+
+RTL change
+~~~~~~~~~~
+
+Intake copies bit ``[126]`` into the message fields that it writes when it allocates a
+context, the context table stores it with the other fields, and the header builder
+registers it with the message stage and puts it into BTH byte 1. The new field stands
+first in both structures, above the old top bit, so the field flops of the context table,
+named by struct bit, keep their names, and the new ones are ``fields[256]``.
+
+Cones
+~~~~~
+
+No tool computes a functional patch, so ``eco/cones.tcl`` finds it. It simulates release
+1.1's final netlist and the patched synthesis on the same 256 random values at every
+register output, input port and macro output of the same name, and compares the values
+at each register's data and enable pins. The registers whose values differ, or that the
+patch adds, are changed. For each, the gates of the patched synthesis are followed back to
+registers, ports and macro outputs, except that a net whose values a net of the layout
+already has is taken from the layout.
+
+The patched synthesis gives seven changed or new registers and seven gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+     - gates copied
+   * - ``g_store[0..3].fields[256]`` (context table)
+     - new, from the QP context read register of bit 126
+     - none (an inverter of the layout serves)
+   * - ``mig_req_q`` (header builder, message stage)
+     - new, a four-way mux of the field by context id
+     - OA22, OA331 and an inverter (the layout's context decodes serve)
+   * - ``g_header[1].data_q[78]``, ``g_header[2].data_q[78]``
+     - bit 6 of BTH byte 1 in the IPv4 and IPv6 header layouts
+     - two AO32 and two inverters, in place of two AND gates of the layout
+
+The estimate is therefore 12 cells added (five registers, seven gates), before hold
+repair, and the ECO's target allows twice that, 24. The two AND-type gates that fed the
+changed header registers (``_084845_`` and ``_085759_``) drive nothing after the edit and
+are removed.
+
+Layout edit
+~~~~~~~~~~~
+
+``eco/insert.tcl`` works on release 1.1's ``6_final.odb``:
+
+* the cones are copied in under an ``eco_`` prefix, and the new registers get the scan
+  master of the registers on their clock gate and their register names;
+* the dead base gates are removed and listed;
+* new cells start at the centre of what they connect to, a new register beside the
+  nearest register of its own clock gate, and are legalized with every base cell locked;
+* each new register takes the clock net and scan enable net of the nearest register on
+  its own clock gate, so its enable, leaf buffer and skew are theirs;
+* each new register goes to its own chain of 1,070 flops, between the two neighbouring
+  core flops whose scan segment it lengthens least, so the chains become eight of 1,070
+  and eight of 1,071 flops, and the chain list is written again;
+* only the nets whose pins changed lose their wires, and are routed again.
+
+Hold is then repaired on the routed wires. Each round extracts the stage as sign-off
+does, counts the ends that miss release 1.1's 3.5 ps margin or setup, repairs only those by
+adding cells (base cells locked), routes and extracts again, first in ``func`` and then in
+``shift``. The rounds stop when neither mode has a miss. Release 1.1's worst hold, +3.7 ps
+at FF, is a scan segment into the context field flops that the new registers join.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares its final DEF with release 1.1's and keeps
+ports, pins, pin order, outline, placement and clock tree. It excepts only the five new
+registers, which join the clock tree as sinks, and the two removed gates. Added cells
+change no start cell, so the copied gates and repair cells need no entry.
+Its own targets are no cell moved, at most 24 cells added, and at most 94 nets rerouted:
+the twelve outputs of new cells, at most fifteen cone leaves, the clock and scan enable
+nets of five registers and the five scan segments that they split make 47 nets, and
+repair may double that. The outline goals are release 1.1's.
+
+Tests
+~~~~~
+
+The bench keeps its twelve runs. Its scoreboard checks M on every packet of every run,
+and the register-port run rewrites bit ``[126]`` of a quiesced QP between two messages and
+writes the entry while a message of the QP is in flight. Three project faults, each a
+patch on top of the ECO's, must fail the bench: M held at 0, M taken from bit ``[127]``,
+and M read from the QP context memory at each packet. A fourth leaves the new field
+registers' data input unconnected in the final DEF and must fail the equivalence check.
