@@ -4,7 +4,9 @@ caledonia_seg design review
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, and who worked concrete cases through it. A second reading of the plan later
 added findings 14 to 16, and a reading of the change for release 1.1 (chains stitched
-again by clock leaf, hold repaired only on the routed block) added findings 17 to 22. Each row gives the failing case, its severity, the fix now in
+again by clock leaf, hold repaired only on the routed block) added findings 17 to 22. A
+reader who had no part in release 1.2 (BTH MigReq as a functional ECO) had the
+requirements, the interface change and the ECO plan, and added findings 23 to 35. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -177,4 +179,106 @@ named by their ``+test`` argument.
      - minor
      - The plan's section Hold gives both, with the margin's basis.
      - this document
-
+   * - 23
+     - A directed run for M would be the bench's thirteenth, and the sign-off command's
+       design check allows twelve, so the ECO's configuration could never pass.
+     - serious
+     - No new run. The scoreboard checks M on every packet of every run, the random runs
+       draw bit ``[126]`` with the other reserved bits, and the rewrite cases join the
+       register-port run.
+     - sign-off ``design`` and ``bench`` on the ECO's configuration (twelve runs)
+   * - 24
+     - The patch turns the gates that drive bit 6 of BTH byte 1 into AO32s, so the two
+       AND-type gates of the layout drive nothing; removing them removes start cells,
+       which the frozen placement counts, so an exception of new cells alone fails.
+     - serious
+     - The ECO script lists the gates that it removes (``_084845_``, ``_085759_``), and the
+       frozen exceptions name them and the new registers; repair adds cells only, with the
+       base cells locked.
+     - sign-off ``frozen`` (placement allows 2 changes, clock tree 5) and goal
+       ``cells_moved`` 0
+   * - 25
+     - The command's mutants are drawn from each expression's text, so about five new lines
+       among some 1,176 are seldom drawn, and the check passes with a bench that never
+       looks at M.
+     - serious
+     - Project faults on top of the ECO patch: M held at 0, M from bit ``[127]``, M read from
+       the QP context memory at each packet, M from context 0 alone, M held at 0 in the IPv6
+       layout.
+     - sign-off ``faults`` on the ECO's configuration
+   * - 26
+     - Hold repaired before the changed nets are routed works on estimates, beside release
+       1.1's worst hold (+3.7 ps at FF into the context field flops that the new flops
+       join).
+     - serious
+     - The changed nets are routed and extracted first, only ends that miss 3.5 ps are
+       repaired, and routing and extraction follow until no end misses.
+     - run r16 (one scan input at 0.0 ps repaired, none left); ``make hold-compare``;
+       sign-off ``slack`` at FF
+   * - 27
+     - A read-modify-write of a live QP's context lets intake take a message between the
+       read and the write; the write restores the old next PSN and the next message
+       repeats PSNs, which the responder drops as duplicates.
+     - serious
+     - The interface note allows bit ``[126]`` to change only on a quiesced QP and says why.
+     - bench ``regport``: a quiesced rewrite between two messages, PSNs checked to continue
+   * - 28
+     - Fill leaves no free site, so the new cells cannot be legalized, and removing fill
+       would count as removed start cells under the frozen placement.
+     - serious
+     - None needed. Fill is taken out before the edit and placed again after it, and the
+       frozen check counts neither; the new cells get their supplies by ``global_connect``.
+     - run r16: frozen placement with 2 changes (the removed gates), ``cells_added`` 15
+   * - 29
+     - The plan's net bound added its terms to 47 where they make 42, and gave repair a
+       factor where it should give two nets a repair cell.
+     - minor
+     - 42 nets, and two more for each of the twelve repair cells that the cell bound
+       leaves: at most 66.
+     - goal ``nets_rerouted`` (48 in run r16)
+   * - 30
+     - The interface note kept release 1.1's scan figures; five chains that passed a bit
+       unchanged now invert it, so a chain flush written from the note fails on them.
+     - serious
+     - The note gives 17,128 flops, chains 5, 7 to 12 and 15 of 1,071, and which chains
+       gained a flop; scan shift and BIST run on the ECO's final netlist.
+     - scan shift on the final netlist, which reads the chain list; fault
+       ``eco_chain_flop_unlisted`` (a new flop left out of the list fails chain 7)
+   * - 31
+     - A write during a message is caught only if it lands while the message still has
+       headers to build, which a short message does not allow.
+     - minor
+     - The in-flight case holds an eight-packet message after its first packet, writes the
+       entry with bit ``[126]`` flipped and the next PSN that intake wrote back, then sends
+       a three-packet message.
+     - bench ``regport``; fault ``eco_mig_req_per_packet``
+   * - 32
+     - The quiesced rule as first written let a request still waiting in the queue, or one
+       posted before the write's acknowledge, be taken around the write; the result is lost
+       messages, not only repeated PSNs.
+     - minor
+     - The rule asks that every posted request has sent its last packet, the entry was read
+       after that, and nothing is posted until the acknowledge, and says the messages are
+       lost.
+     - the interface note
+   * - 33
+     - The hold repair rounds had no end.
+     - minor
+     - At most four rounds; the step fails if an end still misses.
+     - run r16 (two rounds)
+   * - 34
+     - The changed registers are found by matching 256 random values, which is no proof: a
+       net that differs only under a rare condition can match.
+     - minor
+     - None in the script. Sign-off proves the final netlist equal to the patched synthesis
+       and compares it with the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO's configuration; fault
+       ``eco_mig_req_unconnected``
+   * - 35
+     - The new cone runs from the QP context read register in the west to the header
+       registers near x 217 um, and an x1 driver over more than about 150 um of wire would
+       break the slew limit at SS.
+     - minor
+     - None needed if each hop is short. New cells are placed at the centre of what they
+       connect to.
+     - sign-off ``electrical``

@@ -462,12 +462,13 @@ context and intake's update of the same context therefore take effect in grant o
 
 When both ask in the same cycle the register port is granted first.
 
-Software may change MigReq only on a quiesced QP. No request of the QP may have been
-posted since its last packet left, and the entry must have been read after that point.
-Intake writes the next PSN back for every message it takes, and a register write replaces
-the whole entry, next PSN included. A read-modify-write of a live QP can therefore write
-back an old next PSN, and the QP then sends PSNs again that have already been sent, which
-the responder drops as duplicates.
+Software may change MigReq only on a quiesced QP. Every request posted to the QP must have
+sent its last packet, the entry must have been read after that, and no request of the QP
+may be posted until the write is acknowledged. Intake writes the next PSN back for every
+message it takes, and a register write replaces the whole entry, next PSN included. A
+read-modify-write of a live QP can therefore write back an old next PSN, and the QP then
+sends PSNs again that have already been sent. The responder takes them as duplicates, so
+those messages are acknowledged but never executed.
 
 A register write to a gather entry does not wait for messages that use it; software must
 not rewrite an entry that an active message uses, and should use gather-entry write

@@ -492,7 +492,8 @@ Layout edit
 Hold is then repaired on the routed wires. Each round extracts the stage as sign-off
 does, counts the ends that miss release 1.1's 3.5 ps margin or setup, repairs only those by
 adding cells (base cells locked), routes and extracts again, first in ``func`` and then in
-``shift``. The rounds stop when neither mode has a miss. Release 1.1's worst hold, +3.7 ps
+``shift``, with the slow and fast corners loaded. The rounds stop when neither mode has a
+miss, and the step fails if one is left after four rounds. Release 1.1's worst hold, +3.7 ps
 at FF, is a scan segment into the context field flops that the new registers join.
 
 Frozen layout
@@ -502,10 +503,11 @@ The ECO's sign-off configuration compares its final DEF with release 1.1's and k
 ports, pins, pin order, outline, placement and clock tree. It excepts only the five new
 registers, which join the clock tree as sinks, and the two removed gates. Added cells
 change no start cell, so the copied gates and repair cells need no entry.
-Its own targets are no cell moved, at most 24 cells added, and at most 94 nets rerouted:
+Its own targets are no cell moved, at most 24 cells added, and at most 66 nets rerouted:
 the twelve outputs of new cells, at most fifteen cone leaves, the clock and scan enable
-nets of five registers and the five scan segments that they split make 47 nets, and
-repair may double that. The outline goals are release 1.1's.
+nets of five registers and the five scan segments that they split make 42 nets, and each
+of the twelve repair cells that the cell bound leaves may split two more. The outline
+goals are release 1.1's. Fill is not counted as added or removed cells.
 
 Tests
 ~~~~~
@@ -514,5 +516,10 @@ The bench keeps its twelve runs. Its scoreboard checks M on every packet of ever
 and the register-port run rewrites bit ``[126]`` of a quiesced QP between two messages and
 writes the entry while a message of the QP is in flight. Three project faults, each a
 patch on top of the ECO's, must fail the bench: M held at 0, M taken from bit ``[127]``,
-and M read from the QP context memory at each packet. A fourth leaves the new field
-registers' data input unconnected in the final DEF and must fail the equivalence check.
+and M read from the QP context memory at each packet. Two more cover the new mux and the
+IPv6 layout (M taken from context 0 alone, and M held at 0 in the IPv6 layout). Another
+leaves the new field registers' data input unconnected in the final DEF and must fail the
+equivalence check, and one leaves a new flop out of the chain list, which the scan shift
+simulation of the final netlist must fail. The project's own checks (scan shift, BIST
+through the TAP, the four-state reset check, targets and skew) run on the ECO's final
+netlist and layout.

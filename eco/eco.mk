@@ -41,6 +41,9 @@ $(ECO_LIBERTY): $(ECO_BUILD)/liberty/%: $(FLOW_BUILD)/liberty/%
 	cp $< $@
 endif
 
+# The ECO's stages stay out where release 1.1's rules serve the ECO's folder (FLOW_BUILD set
+# to it), for its views and own checks.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 # SYNTHESIS OF THE PATCHED COPY
 $(ECO_STAMPS)/synth.hash: flow-stamp-check $(ECO_SOURCE)/applied
 	@mkdir -p $(ECO_STAMPS)
@@ -85,6 +88,7 @@ $(ECO_STAMPS)/6_final.hash: flow-stamp-check $(ECO_BUILD)/7_2_eco_repair.odb eco
 $(ECO_BUILD)/7_1_eco_insert.spef: $(ECO_BUILD)/7_1_eco_insert.odb flow/extract.tcl flow/libraries.tcl
 	STAGE=7_1_eco_insert RESULT_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) openroad -exit -no_init -threads 1 \
 	    flow/extract.tcl > $(ECO_BUILD)/7_1_eco_insert_extract.log 2>&1 || { tail -20 $(ECO_BUILD)/7_1_eco_insert_extract.log; exit 1; }
+endif
 
 # RESULTS
 # The views, GDS, picture and final SPEF come from release 1.1's own rules, run on this folder.

@@ -42,11 +42,12 @@ figure = "cells_moved"
 max = 0
 
 # Nets whose pins the ECO changes: the twelve outputs of new cells, at most fifteen cone
-# leaves, the clock and scan enable nets of five registers, and the scan segments that they
-# split, 47 in all; hold repair may double that.
+# leaves, the clock and scan enable nets of five registers and the five scan segments that
+# they split, 42 in all, and at most two more for each of the twelve repair cells that the
+# cell bound leaves.
 [[goal]]
 figure = "nets_rerouted"
-max = 94
+max = 66
 
 # OUTLINE
 # Fixed at RTL freeze: a core of 420.012 x 104.22 um in a die of 422.172 x 106.38 um.
@@ -257,6 +258,21 @@ fails = "bench:run/test=random,seed=1"
 [[fault]]
 patch = "tests/faults/eco_mig_req_per_packet.patch"
 fails = "bench:run/test=regport"
+
+[[fault]]
+patch = "tests/faults/eco_mig_req_context_0_only.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/eco_mig_req_ipv6_dropped.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name = "eco_chain_flop_unlisted"
+build = "tclsh tests/faults/eco_chain_flop_unlisted.tcl build/eco/4_2_scan_chains.txt build/eco/4_2_scan_chains.txt"
+command = "make scan-shift SIGNOFF_NETLIST=build/eco/6_final.v SCAN_CHAINS=build/eco/4_2_scan_chains.txt OWN_BUILD=build/eco/own"
+says = "FAIL chain 7"
+needs = ["build/eco/6_final.v", "build/eco/4_2_scan_chains.txt"]
 
 [[fault]]
 name = "eco_mig_req_unconnected"
