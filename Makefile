@@ -8,7 +8,7 @@ include eco/eco.mk
 
 # BUILD
 .PHONY: all
-all: flow-gds views
+all: flow-gds views eco
 
 # SIGN-OFF
 .PHONY: signoff release signoff-ci bench path-report count-cells
@@ -35,7 +35,8 @@ LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(EC
 endif
 
 # The cell count classes release 1.1's cells by the stage that added them, so it runs at that
-# level alone.
+# level alone. The ECO's level compares the flow's hold with sign-off's and reports the paths
+# through its own registers instead.
 signoff: $(SIGNOFF_BUILD)
 	@status=0; \
 	$(LEVEL_MAKE) xcheck-rtl || status=1; \
@@ -43,6 +44,7 @@ signoff: $(SIGNOFF_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(LEVEL_MAKE) path-report SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	$(if $(filter base,$(LEVEL)),$(MAKE) --no-print-directory count-cells || status=1;) \
+	$(if $(filter eco,$(LEVEL)),$(MAKE) --no-print-directory eco-figures SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1;) \
 	exit $$status
 
 # The command compares a release with the recorded figures and records none itself, so a

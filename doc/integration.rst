@@ -211,8 +211,12 @@ corner. Every figure that rests on them is an estimate:
 Views
 -----
 
-``make views`` builds every view under ``build/views`` from the signed-off database, and
-fails if one is missing or empty. Nothing built is committed.
+``make eco-views`` builds every view of release 1.2 under ``build/eco/views`` from the
+database that the MigReq ECO left, and ``make views`` those of release 1.1 under
+``build/views``. Each fails if a view is missing or empty. Nothing built is committed. The
+two releases share ports, pins, pin order and outline. The abstract's routing
+obstructions follow the nets that the ECO routed again, and the netlist, timing models,
+parasitics and chain description differ.
 
 .. list-table::
    :header-rows: 1

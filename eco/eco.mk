@@ -97,8 +97,13 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) VIEW_DIR=$(ECO_V
     -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/4_2_scan_chains.txt
 
 .PHONY: eco eco-layout eco-views
-eco-layout: $(ECO_BUILD)/6_final.odb
+eco-layout: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_eco.png
 	$(ECO_MAKE) flow-gds
+
+# The routed block with the ECO's cells marked.
+$(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/cones.txt eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESULT_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init eco/picture.tcl \
+	    > $(ECO_BUILD)/6_final_eco_picture.log 2>&1 || { tail -5 $(ECO_BUILD)/6_final_eco_picture.log; exit 1; }
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
@@ -137,3 +142,15 @@ eco-paths:
 	    grep -q '^NEW PATHS DONE' $(ECO_PATHS)/$${mode}_$$corner.log || { tail -3 $(ECO_PATHS)/$${mode}_$$corner.log; failed=1; }; \
 	done; done; \
 	exit $$failed
+
+# FIGURES OF THE ECO
+# The flow's hold against sign-off's on the ECO's final layout in func and shift at FF, and the
+# paths through its registers.
+.PHONY: eco-figures
+eco-figures:
+	@status=0; \
+	for mode in func shift; do \
+	    $(MAKE) --no-print-directory hold-compare FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_BUILD)/own HOLD_MODE=$$mode HOLD_CORNER=FF || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	exit $$status

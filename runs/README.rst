@@ -6,7 +6,9 @@ record says otherwise. A record of each run that decided something is beside thi
 
 ``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r14 (before that r10), and the
 sign-off's ``record`` check compares every later whole run with it. The pictures are
-the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
+the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide;
+``r16_eco_cells.png`` is drawn by ``eco/picture.tcl`` with the signal wires hidden and a
+cross over each cell of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -165,4 +167,13 @@ the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide.
      - 0
      - 0 (router); DRC deck clean
      - 10,853.7 cells; die 44,911
-
+   * - r16, release 1.2 ECO on release 1.1's routed database
+     - eb9aa9c
+     - GDS and views; sign-off ``frozen``, ``placement`` and ``goals`` (frozen FAIL on an
+       exception that matched nothing, then removed)
+     - +60.6 (flow)
+     - 0
+     - +3.7 (flow, FF)
+     - 0
+     - 0 (router)
+     - 10,856 cells; die 44,911
