@@ -154,3 +154,14 @@ eco-figures:
 	done; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	exit $$status
+
+# RELEASE 1.1 AGAINST 1.2
+# The sign-off figures of two reports side by side: by default release 1.1's own sign-off
+# (make signoff LEVEL=base) and the ECO's.
+FIGURES_BEFORE ?= build/signoff/caledonia_seg/report.json
+FIGURES_AFTER ?= build/signoff/caledonia_seg-eco/report.json
+
+.PHONY: release-figures
+release-figures:
+	@tclsh scripts/release_figures.tcl $(FIGURES_BEFORE) $(FIGURES_AFTER) | tee build/release_figures.txt; \
+	    grep -q '^RELEASE FIGURES DONE' build/release_figures.txt

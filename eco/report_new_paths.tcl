@@ -52,7 +52,7 @@ proc report_path {label paths} {
     }
     set path [lindex $paths 0]
     puts [format "path %-5s %s %s %-48s %8.1f ps  %s -> %s" $mode $corner $check $label [expr {[$path slack] * 1e12}] \
-        [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
 }
 
 foreach name $registers {

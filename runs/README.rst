@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner in ``func`` unless the
 record says otherwise. A record of each run that decided something is beside this file.
 
-``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r14 (before that r10), and the
+``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote its ``caledonia_seg`` rows in run r14 (before that
+r10) and its ``caledonia_seg-eco`` rows in run r17, and the
 sign-off's ``record`` check compares every later whole run with it. The pictures are
 the routed block as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide;
 ``r16_eco_cells.png`` is drawn by ``eco/picture.tcl`` with the signal wires hidden and a
@@ -177,3 +178,13 @@ cross over each cell of the ECO.
      - 0
      - 0 (router)
      - 10,856 cells; die 44,911
+   * - r17, whole sign-off of the ECO with recording
+     - eb9aa9c
+     - whole sign-off of ``caledonia_seg-eco``: SIGNOFF PASS (30 passed); own checks pass;
+       faults again at 8969d7d (7 of 7)
+     - +49.3
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 10,856.2 cells; die 44,911
