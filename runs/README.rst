@@ -188,3 +188,13 @@ cross over each cell of the ECO.
      - 0
      - 0 (router); DRC deck clean
      - 10,856.2 cells; die 44,911
+   * - r18, release 1.2 from a clean checkout, eight CPUs
+     - 3007651
+     - release 1.1 rebuilt (DEF of r14), the ECO, whole sign-off of ``caledonia_seg-eco``
+       with the release bars: SIGNOFF PASS; own checks pass
+     - +49.3
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 10,856.2 cells; die 44,911
