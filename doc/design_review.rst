@@ -9,7 +9,10 @@ reader who had no part in release 1.2 (BTH MigReq as a functional ECO) had the
 requirements, the interface change and the ECO plan, and added findings 23 to 35. A
 reader who had no part in the spare-cell section of the plan (release 1.3) had the
 requirements and that section, worked cases through it on release 1.3's placement, and
-added findings 36 to 47. Each row gives the failing case, its severity, the fix now in
+added findings 36 to 47. A reader who had no part in release 1.4 (periodic AckReq as a
+metal-only fix on release 1.3's spares) had the requirements, the section Spare cells, the
+change and the new plan section, and added findings 48 to 51; findings 52 to 57 came up
+while the fix was built. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -374,3 +377,89 @@ named by their ``+test`` argument.
      - Tie nets are routed like any signal net, and a fix takes its layer list from the
        wires that it cuts.
      - this document
+   * - 48
+     - The merge of M's four registers uses an OA331 and an OA22. If a context's OR group
+       held two select nets (a low-bit decode and an upper-bit term), the fix could take
+       only one: context number 6 would then read context 2's bit, or a context-0 packet
+       at PSN 0x00000F would take context 2's bit in ordinary traffic.
+     - serious
+     - On release 1.3's netlist each group holds one inverted select and the register's
+       QN (twice in the OA331), which the plan now states. The fix script stops unless a
+       group holds exactly one other net, and the edit is proved against the patched RTL
+       with the context number free.
+     - equivalence in run r22; the random runs, which draw bit ``[127]`` for each QP
+   * - 49
+     - The inverted select runs about 170 um from the context table to the header builder
+       on one x1 NOR2, over three times a spare's 50 um reach, and the plan's setup
+       argument named the old AckReq path instead of the new one from the context number.
+     - moderate
+     - Two spare BUFx2 repeat it at its thirds (clusters 3, 2 and 4, 1). The plan names the
+       context number's path as the one to judge.
+     - the paths report through the fix's cells, and sign-off's slack and slew, in run r22
+   * - 50
+     - Mending release 1.3's 168 hold ends under 3.5 ps takes 78 of the 168 delay cells and
+       empties the north-east band under the staging macros, so 13 grid points have no
+       delay cell within 50 um, while 90 ends stay under the margin.
+     - moderate
+     - None to the scope: release 1.4 mends each end with a delay cell in reach, as it was
+       asked. The spare check gives the reach over free spares and whether a change of
+       release 1.2's size still fits, and the README lists the band without a delay cell.
+     - the spare check on the ECO's layout in run r22
+   * - 51
+     - The nets estimate left out the old D net of ``ack_request_q``, and the edit's own
+       count equalled the estimate, so it could not test the goal of twice the estimate.
+     - minor
+     - The estimate counts that net (237 with the repeaters). The goal is judged on the
+       sign-off command's count of nets whose wires differ from release 1.3's.
+     - the frozen check and goals in run r22
+   * - 52
+     - The ``scan_en`` tree has nets that carry its complement (the clock tree stage's
+       ``scan_enable_inverted`` trunk and about ten others). A spare flop whose SE lands on
+       one would shift in functional mode and capture in shift.
+     - serious
+     - The fix traces each SE net back to ``scan_en`` and takes it only with an even
+       number of inversions. The cell count fails on a used spare flop whose SE is
+       inverted.
+     - the fault that puts a used spare's SE on an inverted net (scan shift fails); the cell
+       count
+   * - 53
+     - Release 1.3's faults patch ``rtl/``, which never reaches the copy that the ECO's
+       bench compiles, so under the ECO's configuration every run would pass and the
+       faults check fail. Its layout faults act on release 1.3's stage files.
+     - moderate
+     - The ECO's configuration has its own faults: the RTL ones patch the copy, the layout
+       ones act on the ECO's DEF, netlist and chain list, and five more cover the change.
+     - the faults check of the ECO's configuration in run r22
+   * - 54
+     - Chains 12 to 15 each gain a flop, so the load grows to 1,072 shift cycles and those
+       chains change their inversion. A pattern set made from release 1.3's figures would
+       misread them.
+     - moderate
+     - The interface note gives release 1.4's chain lengths, pad bits, inversions and the
+       spare flops on the chains, and the chain description lists them.
+     - the scan shift simulation on the ECO's netlist with its chain description
+   * - 55
+     - The spare check took every spare for free, so on the ECO's layout it would count
+       used spares as reserve, and the hold comparison dropped every spare SI by name,
+       a used spare's included.
+     - moderate
+     - The checks class spares as used or free by their connections. The spare check
+       counts both by kind and cluster, fails on a used spare with an input on a tie, and
+       measures reach over free spares. Used spare flops count as registers.
+     - the spare check and the cell count on the ECO's layout; test layouts with a used
+       spare, a tied input and an inverted SE
+   * - 56
+     - The fix edits whatever release 1.3 database the build holds. A rebuild that differed
+       from the released one (another tool version) would take a metal fix onto base
+       layers that were never taped out.
+     - serious
+     - The build checks release 1.3's DEF against the hash of runs r20 and r21 before the
+       edit, and the frozen check starts from that DEF.
+     - every build of the fix (runs r22 and r23)
+   * - 57
+     - The fix's own session, with both corners loaded and the SPEF read after the SDC,
+       listed 0 and then 51 hold ends under 3.5 ps at FF, where sign-off reads 168.
+     - moderate
+     - The ends and their setup slack are listed in one-corner sessions with the SPEF read
+       before the SDC, as sign-off times them. The list then matches sign-off's count.
+     - the hold-end counts of release 1.3's and the ECO's sign-off reports

@@ -196,7 +196,8 @@ erases them (see `Memory BIST`_).
    * - ``[126]``
      - MigReq, sent as BTH M
    * - ``[127]``
-     - reserved, read as written
+     - periodic AckReq from release 1.4, which adds BTH AckReq at every PSN mod 16 = 15
+       of the message. Releases 1.0 to 1.3 keep the bit reserved, read as written.
 
 .. list-table:: Address vector, 64 entries of 256 bits
    :header-rows: 1
@@ -239,6 +240,36 @@ the rest of the message's QP context, so all packets of one message carry the sa
 register write to the QP context while a message is active therefore changes M from the next
 message that intake takes. M is not a variant field, and the ICRC covers it. Releases 1.0 and
 1.1 send M 0 on every packet.
+
+BTH AckReq (the A bit) is set on the last or only packet of every message. From release
+1.4 it is also set on every packet whose PSN has its four low bits all ones
+(PSN mod 16 = 15) when the message's periodic AckReq bit (``[127]``) is 1. The last or
+only packet carries AckReq whatever the bit holds, so a one-packet message always carries
+it. Intake reads the bit with the rest of the QP context when it takes the message, as it
+reads M, so all packets of one message use the same value. A register write changes it
+from the next message that intake takes, and the quiesced-QP rule of `Register port`_
+applies to it as to M. With the bit at 0 every packet is exactly as in release 1.3.
+AckReq is not a variant field, and the ICRC covers it. The rule holds across the PSN wrap
+at 2\ :sup:`24`, as the first example below shows.
+
+.. list-table:: AckReq examples
+   :header-rows: 1
+
+   * - message
+     - bit ``[127]``
+     - PSNs that carry AckReq
+   * - 25 packets from PSN 0xFFFFF8
+     - 1
+     - 0xFFFFFF, 0x00000F and the last, 0x000010
+   * - 25 packets from PSN 0xFFFFF8
+     - 0
+     - the last, 0x000010
+   * - 20 packets from PSN 0x000011
+     - 1
+     - 0x00001F and the last, 0x000024
+   * - one packet at PSN 0x000005
+     - 0 or 1
+     - 0x000005
 
 .. list-table:: Opcodes (reliable connection)
    :header-rows: 1
@@ -292,7 +323,8 @@ to three pad bytes of zero to make the payload a multiple of four bytes, and the
        and whose kind is SEND, SEND with immediate or WRITE with immediate; M from the
        message's QP context; PadCnt;
        TVer 0; P_Key; reserved byte 0; destination QP; AckReq set on the last or only
-       packet; reserved bits 0; PSN
+       packet and, where the message's periodic AckReq bit is 1, at every PSN mod 16 = 15;
+       reserved bits 0; PSN
    * - RETH
      - remote virtual address, R_Key, DMA length (the message length)
    * - ImmDt
@@ -462,13 +494,13 @@ context and intake's update of the same context therefore take effect in grant o
 
 When both ask in the same cycle the register port is granted first.
 
-Software may change MigReq only on a quiesced QP. Every request posted to the QP must have
-sent its last packet, the entry must have been read after that, and no request of the QP
-may be posted until the write is acknowledged. Intake writes the next PSN back for every
-message it takes, and a register write replaces the whole entry, next PSN included. A
-read-modify-write of a live QP can therefore write back an old next PSN, and the QP then
-sends PSNs again that have already been sent. The responder takes them as duplicates, so
-those messages are acknowledged but never executed.
+Software may change MigReq or periodic AckReq only on a quiesced QP. Every request posted
+to the QP must have sent its last packet, the entry must have been read after that, and no
+request of the QP may be posted until the write is acknowledged. Intake writes the next
+PSN back for every message it takes, and a register write replaces the whole entry, next
+PSN included. A read-modify-write of a live QP can therefore write back an old next PSN,
+and the QP then sends PSNs again that have already been sent. The responder takes them as
+duplicates, so those messages are acknowledged but never executed.
 
 A register write to a gather entry does not wait for messages that use it; software must
 not rewrite an entry that an active message uses, and should use gather-entry write
@@ -715,12 +747,35 @@ Scan test runs with ``scan_mode`` at 1 throughout, ``scan_en`` at 1 for shift an
 the capture cycle. Both are 0 in operation. In the block, ``scan_mode`` only blocks the
 start of a memory BIST run, and ``scan_en`` is the test enable of every clock gate.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,128 scan flops.
-The odd chains hold 1,071 flops and the even ones 1,070. Releases 1.0 and 1.1 have 17,123
-flops and release 1.2 has 17,128 in another order, so each release has its own chain
-description. The scan chain description
-among the hand-off views (``caledonia_seg_chains.txt``) lists each chain's ports, length
-and lockup latches, and its flops in shift order with their clocks.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,132 scan flops in
+release 1.4. Chains 0 to 11 are as in release 1.3, and chains 12 to 15 each gained one
+flop, a periodic AckReq register (see the spare flops under `TAP in scan test`_).
+
+.. list-table:: Chains of release 1.4
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - pad bits in a load
+     - ``scan_out`` gives the bit at ``scan_in``
+   * - 0, 2, 4, 6, 8, 10
+     - 1,070
+     - 2
+     - unchanged
+   * - 1, 3, 5, 7, 9, 11, 12, 14
+     - 1,071
+     - 1
+     - inverted
+   * - 13, 15
+     - 1,072
+     - 0
+     - unchanged
+
+Releases 1.0 and 1.1 have 17,123 flops and release 1.2 has 17,128 in another order.
+Release 1.3 has 17,128 flops, with the odd chains of 1,071 and the even ones of 1,070.
+Each release therefore has its own scan chain description among the hand-off views
+(``caledonia_seg_chains.txt``), which lists each chain's ports, length and lockup latches,
+and its flops in shift order with their clocks.
 
 Shift
 ~~~~~
@@ -731,14 +786,15 @@ Shift
 * Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
   a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
   rising edge until the next.
-* A load takes 1,071 shift cycles and unloads the previous pattern at the same time. A
-  chain of 1,070 flops takes a pad bit first, which appears on its ``scan_out`` in the
-  last of the 1,071 cycles.
+* A load takes 1,072 shift cycles and unloads the previous pattern at the same time. A
+  chain of ``n`` flops takes ``1,072 - n`` pad bits first, which appear on its
+  ``scan_out`` in the last ``1,072 - n`` of the 1,072 cycles.
 * The scan flops (SDFH) drive the chain from their inverted output, so a bit is inverted
   at every flop it leaves. On a chain of ``n`` flops the ``k``-th flop from ``scan_in``
   loads the bit shifted in inverted ``k - 1`` times, and the value it captures reaches
-  ``scan_out`` inverted ``n - k + 1`` times. The chains of 1,070 flops therefore pass a
-  bit from ``scan_in`` to ``scan_out`` unchanged, and those of 1,071 invert it.
+  ``scan_out`` inverted ``n - k + 1`` times. A chain of an even number of flops therefore
+  passes a bit from ``scan_in`` to ``scan_out`` unchanged, and one of an odd number inverts
+  it. Against release 1.3, chains 12 to 15 have changed their inversion.
 * Every chain opens and ends on a ``clk`` flop. Chains 9 and 12 to 15 pass after their
   first flop to ``reg_clk`` through a lockup latch and come back to ``clk`` through a
   second, and chain 13 passes from ``reg_clk`` to ``tck`` through a third before it
@@ -782,9 +838,31 @@ reset. Shift and capture never load them, so the TAP keeps its reset state throu
 test. The chain description lists them with this reason.
 
 The block also holds 112 spare scan flops for later fixes made in metal alone, two in each
-of 56 clusters of spare cells. They are clocked by ``clk`` and have their D, SI and SE
-tied low, so they load 0 at every edge and affect no chain or output. The chain
-description lists them as off the chains.
+of 56 clusters of spare cells, all clocked by ``clk``. From release 1.4 four of them are
+registers, the periodic AckReq bits of the four message contexts, and are on the chains.
+
+.. list-table:: Spare flops on the chains in release 1.4
+   :header-rows: 1
+
+   * - flop
+     - chain
+     - after, in shift order
+   * - ``spare_1_3_sdfh_0``
+     - 12
+     - ``u_control.u_config_memory.qpc_data_pin[33]``
+   * - ``spare_2_3_sdfh_1``
+     - 13
+     - ``u_control.u_config_memory.sge_write_pin``
+   * - ``spare_2_3_sdfh_0``
+     - 14
+     - ``u_datapath.u_header_builder.traffic_class_q[1]``
+   * - ``spare_1_3_sdfh_1``
+     - 15
+     - ``u_control.u_gather_walker.address[55]``
+
+The other 108 have their D, SI and SE tied low, so they load 0 at every edge and affect no
+chain or output. The chain description lists them as off the chains with the TAP flops,
+145 entries in release 1.4 against 149 in release 1.3.
 
 After scan test
 ~~~~~~~~~~~~~~~

@@ -638,7 +638,10 @@ spare of each kind against 45 um, and an assignment of release 1.2's change, hol
 included, onto free spares within 50 um of the registers that they would feed: the
 ``fields[256]`` flops of the four contexts and ``mig_req_q`` and ``data_q[78]`` in the
 header builder. It fails when a kind is short, a distance is over its limit or a cell of
-the change finds no spare in reach. CI builds through the spare stage and runs it on that
+the change finds no spare in reach. On a layout where a fix has used spares, it counts the
+used and free spares by kind and by cluster, fails on a used spare with an input still on
+a tie, and gives the reach and the assignment over the free spares as figures, not as
+limits, so that the report says what the reserve can still take. CI builds through the spare stage and runs it on that
 stage's database beside the floorplan check, early sign-off and equivalence, and
 ``make signoff`` runs it on the final one. A layout with one cluster removed must fail it.
 
@@ -659,3 +662,177 @@ intake copies bit ``[126]`` into the message fields, the context table stores it
 BTH byte 1. The block is laid out again from that RTL with release 1.1's flow, the
 spare-cell stage added, on the same outline, floorplan, pins and clocks. ``scan_en`` is
 timed from its port in the check-only mode ``scan_enable`` (see Modes).
+
+Release 1.4 is a metal-only fix on release 1.3's routed database: periodic AckReq, below.
+
+Periodic AckReq
+---------------
+
+Release 1.4 takes bit ``[127]`` of the QP context, reserved until release 1.3, as
+periodic AckReq (interface note, section Messages and packets). A message whose copy of
+the bit is 1 asks for an acknowledge on every packet whose PSN ends in four ones (PSN mod
+16 = 15), as well as on its last or only packet, so the requester's retry window holds at
+most 16 packets of a long message instead of the whole of it. Intake reads the bit with
+the rest of the QP context when it takes the message, exactly as it reads M (bit
+``[126]``). With the bit at 0 every packet is release 1.3's.
+
+Release 1.3 is taken as taped out in its base layers, so the change is made in metal on
+release 1.3's spare cells. Release 1.3's RTL, bench, model and flow stay as they are, so
+``make`` rebuilds its routed database byte for byte, and the build checks its DEF against
+the hash of runs r20 and r21 before the edit starts. The RTL, bench and model changes are
+patches applied to a copy, and the patched RTL is what the fix is proved against.
+
+Change in the RTL
+~~~~~~~~~~~~~~~~~
+
+The patched RTL carries the bit as M is carried. The QP context's ``reserved`` field
+becomes ``ack_periodic``, intake copies it into the message fields beside ``mig_req``, and
+the context table stores it as the first message field, ``fields[257]`` of each context
+(every other field keeps its index). The header builder loads the AckReq register with
+the rule where the packet's PSN is:
+
+.. code-block:: systemverilog
+
+   ack_request_q <= context_desc_q.ack_request | (header_message.ack_periodic & (&context_desc_q.psn[3:0]));
+
+Cone on release 1.3's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.3's final netlist the change needs four registers and one changed
+input:
+
+* the four ``fields[257]`` registers, one for each context, each loaded from bit 127 of the
+  QP context macro's read data (``rd_out[127]``) when its context is allocated. In release
+  1.3 the context's field registers sit behind the clock gate
+  ``g_store[i].u_fields_gate``, whose enable is the allocation select of that context;
+* the D input of ``ack_request_q``, which today is an inverter of ``context_desc_q[0]``
+  (the descriptor's AckReq), and becomes AckReq or the context's bit with
+  ``psn[3:0]`` = 15.
+
+The read of the stored bit for the packet's context is the one that M already has. M's
+four registers (``fields[256]``) are merged by one OA331 and one OA22. Each OR group of
+them holds one context's inverted select and that register's QN (on two inputs of the
+OA331's groups of three). The fix takes those four inverted selects, found as the input of
+each group that is not the ``fields[256]`` QN, and stops if a group holds any other net. The
+select decodes all four bits of the context number, as the RTL's merge does, so a context
+number of 4 or more reads 0, and the equivalence check proves the edit against the
+patched RTL with the context number free.
+
+The cone maps onto spare kinds as follows. The spare flops are on the free-running tree,
+so each register holds its value through an AO22 loop (the kit has no mux cell):
+``D = AO22(select_i, rd_out[127], select_i', Q)``, with one inverter for the inverted
+select and one to make Q from QN. The cluster has no tie-high, so every gate below uses all
+its inputs, and the OAI22 of the rule takes AckReq' on both of its B inputs:
+
+.. list-table:: The change on spares
+   :header-rows: 1
+
+   * - function
+     - spares
+     - inputs
+   * - context register ``i`` (4)
+     - SDFHx1, AO22x1, 2 INVx2 each
+     - ``rd_out[127]``, the context's gate enable, its own QN
+   * - contexts 0 and 1, 2 and 3 merged
+     - 2 OAI22x1
+     - ``OAI22(sel0', QN0, sel1', QN1)`` is 1 where context 0 or 1 is read and holds 1
+   * - select inverted
+     - NOR2x1
+     - the two merges
+   * - repeaters on the inverted select
+     - 2 BUFx2
+     - at the first and second third of its 170 um
+   * - PSN bits 0 and 1, 2 and 3 all ones
+     - 2 NOR2x1
+     - the QN of ``context_desc_q[19]`` to ``[22]`` (PSN bits 0 to 3)
+   * - PSN not 15
+     - NAND2x1
+     - the two NOR2
+   * - rule
+     - OAI22x1
+     - ``OAI22(select', PSN not 15, AckReq', AckReq')`` = AckReq + select & PSN = 15
+
+That is 25 spares: 4 flops, 4 AO22, 8 inverters, 3 OAI22, 3 NOR2, a NAND2 and 2 buffers. The old
+driver of ``ack_request_q``'s D, an inverter, stays in place with its output open, as an
+unused spare's does.
+
+Spares used
+~~~~~~~~~~~
+
+The fix script finds every object by query. Each register takes the nearest free spare
+flop to M's register of its context, and its loop cells come from the same cluster. The
+merge takes the nearest free OAI22 and NOR2 to the first register, and the PSN and rule
+gates the nearest to ``ack_request_q``. Two clusters (1, 3 and 2, 3) hold the four
+registers with their loops, and the rule's gates sit in cluster 5, 0, about 18 um from
+``ack_request_q``. The one long new net, the inverted select, runs about 170 um
+(Manhattan) from the context table to the header builder's packet registers. That is more
+than three times the 50 um reach of a spare's x1 output, so it takes a spare buffer at each
+third of the way, the nearest free one to that point (clusters 3, 2 and 4, 1).
+
+.. include:: eco_spares.rst
+
+Scan
+~~~~
+
+A used spare flop is a register and joins a chain. Each follows the chain flop whose
+segment it lengthens least, one register a chain, the chains of 1,070 flops first: the
+script takes the segment's net onto the spare's SI, and puts the spare's QN on the next
+flop's SI. The spare's SE is taken from the net on the SE pin of the flop that it follows.
+The ``scan_en`` tree also has nets that carry its complement (the clock tree stage's
+``scan_enable_inverted`` trunk and about ten others). A flop on one of them would shift in
+functional mode and capture in shift, so the script traces each SE net back to
+``scan_en`` through its buffers and inverters, and takes it only with an even number of
+inversions. The four registers go to chains 12 to 15. Chains 12 and 14 grow to 1,071 flops
+and chains 13 and 15 to 1,072, so a load takes 1,072 shift cycles, and each of the four
+chains now inverts where it did not, or the reverse (interface note, section Test modes).
+Chain lengths stay within 0.2% of each other. The chain description lists the four
+spares on their chains and the other 108 spare flops off them.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+Every used spare input is cut from its cluster's tie and joined to its net. The tie nets
+and every net whose pins change lose their wires and are routed again in the router's ECO
+mode; every other wire is kept. Signals route on M2 to M7 as in the flow. M1 and V1 change
+only where the router reaches a cell pin or a tie is cut. The supply layers M8 and M9,
+their vias and the power grid stay as they are, and so do every cell and fill cell.
+
+We estimate the nets that the fix routes again from the mapping above. The change has
+25 new nets, 22 existing nets that gain or lose a pin (the stored bit, four enables, four
+inverted selects, five descriptor QN, four scan enables and four scan segments), the old
+D net of ``ack_request_q``, which loses its wires, and the tie nets of its 6 clusters, 54
+in all. Each hold end that takes a delay cell adds two (its old net and the cell's
+output), and each further cluster whose delay cells are used adds its tie net: 78 ends in
+27 further clusters give 183. The estimate is 237 nets. The sign-off command counts the
+nets whose wires differ from release 1.3's, which also takes in neighbours that the router
+moved, and the fix's goal allows twice the estimate.
+
+Timing
+~~~~~~
+
+The registers' D paths start at the intake's allocation select and the macro's read data,
+as M's registers' do, and their loops start and end at the same flop. The rule's path from
+a register, or from the context number through the select decode, to ``ack_request_q``
+crosses the 170 um net and its two repeaters. It starts at the descriptor's context
+number, through the select decode that M's read uses, so it is the AckReq register's
+longest path. We expect it to keep more than the block's worst setup slack (+64 ps at SS),
+since the decode already serves the header fields in the same cycle, and the sign-off
+timing and the paths report through the fix's cells give its figure. Every new path must keep the project's hold margin of 3.5 ps at FF: the loop
+has a flop's clock-to-output and two gates, and the scan segments into and out of a spare
+flop run between flops of one cluster's neighbourhood, so each is expected to have tens of
+picoseconds. Hold would be mended only with the spare delay cells (HB1, HB3) and routing;
+no cell is added, moved or resized.
+
+Hold ends of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 signs off with hold at FF of +1.3 ps, but 168 ends lie under the 3.5 ps
+margin in sign-off's reading: 141 ``pld_tdata`` and 27 ``req_data`` input paths into the
+staging and request-queue registers. The routed repair of the flow timed both corners in
+one session, which read these ends about 2 ps better than sign-off does, one corner at a
+time. The fix lists them in one-corner sessions as sign-off reads them, and puts a free
+spare delay cell ahead of each end's D pin, the least slack first: the nearest HB1 within
+50 um, else the nearest HB3, where setup at SS keeps at least 200 ps before the edit (the
+least among the 168 is 296 ps). Each cluster has two HB1 and one HB3, and the ends crowd
+under the staging macros and the ``req_*`` pins, so the delay cells in reach run out: 78
+ends are mended and 90 are left under the margin with that reason, still meeting hold.
