@@ -293,6 +293,7 @@ foreach inst [$block getInsts] {
 }
 foreach name $listed_off_chain {
     if {[$block findInst $name] eq "NULL"} { problem "[netlist_name $name] of the flow's off-chain list is not in the final database" }
+    if {[dict exists $on_chain $name]} { problem "[netlist_name $name] is on chain [dict get $on_chain $name] and in the flow's off-chain list" }
 }
 
 # DESCRIPTION

@@ -17,6 +17,16 @@ proc fail_to_read {what} {
     finish
 }
 
+# A layout with used spares is measured rather than judged on the reach and room of its
+# free spares, which are then figures of the reserve that is left.
+proc judge {item ok detail remark} {
+    if {!$::used_total} {
+        result $item $ok $detail
+        return
+    }
+    puts [format "INFO %-26s %s, %s" $item $detail $remark]
+}
+
 foreach name {SIGNOFF_DEF PLATFORM_DIR} {
     if {![info exists ::env($name)]} { fail_to_read "$name is not set" }
 }
@@ -128,6 +138,111 @@ puts [format "SHARE area %.1f um2 of %.1f um2 of placed cells (%.2f%%)" \
     $spare_area $placed_area [expr {100.0 * $spare_area / $placed_area}]]
 puts "SHARE placed cells are those of LEF class CORE and its tie and antenna kinds, spares included, without macros, taps, end caps, fillers and decaps"
 
+# CLOCK TREE
+# The free-running part of the core tree, from the clk port through buffers and inverters.
+set port [$block findBTerm clk]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail_to_read "no clk port or net" }
+set free_running {}
+set pending [list [$port getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $free_running $net]} continue
+    dict set free_running $net 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# USED AND FREE SPARES
+# A spare is free while every input is on its own cluster's tie, its clock pin is on the
+# free-running tree and no pin takes its output. Any other spare has been used by a fix,
+# which must then have cut every input of it off the ties.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} { return 0 }
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} { return 0 }
+        }
+    }
+    return 1
+}
+set tie_nets {}
+foreach inst [dict get $spares TIELOx1] {
+    regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> column row
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set tie_nets [$iterm getNet] "$column $row" }
+    }
+}
+set free_spares {}
+set used_kinds {}
+set quiet_count 0
+set used_total 0
+set used_on_tie {}
+set use_count {}
+foreach group [concat [dict keys $cluster_mix] [dict keys $clusters]] {
+    dict set use_count $group {used 0 free 0}
+}
+dict for {kind insts} $spares {
+    if {$kind eq "TIELOx1"} continue
+    foreach inst $insts {
+        regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> column row
+        set free 1
+        set on_tie {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK"} {
+                if {![dict exists $free_running $net]} { set free 0 }
+                continue
+            }
+            if {$net eq "NULL" || [dict exists $tie_nets $net]} { lappend on_tie $pin }
+            if {$net eq "NULL" || ![dict exists $tie_nets $net] || [dict get $tie_nets $net] ne "$column $row"} { set free 0 }
+        }
+        if {[drives_nothing $inst]} {
+            incr quiet_count
+        } else {
+            set free 0
+        }
+        set use [expr {$free ? "free" : "used"}]
+        foreach group [list $kind "$column $row"] {
+            dict set use_count $group $use [expr {[dict get $use_count $group $use] + 1}]
+        }
+        if {$free} {
+            dict lappend free_spares $kind $inst
+            continue
+        }
+        incr used_total
+        dict lappend used_kinds "$column $row" $kind
+        if {[llength $on_tie]} { lappend used_on_tie "[$inst getName] ([join $on_tie {, }])" }
+    }
+}
+foreach kind [dict keys $cluster_mix] {
+    if {$kind eq "TIELOx1"} continue
+    puts [format "USED kind %-10s %4d used %4d free" $kind {*}[dict values [dict get $use_count $kind]]]
+}
+foreach position [lsort -dictionary [dict keys $clusters]] {
+    set listed {}
+    if {[dict exists $used_kinds $position]} {
+        foreach kind [lsort -unique [dict get $used_kinds $position]] {
+            lappend listed "$kind [llength [lsearch -all -exact [dict get $used_kinds $position] $kind]]"
+        }
+    }
+    puts [format "USED cluster %-5s %4d used %4d free%s" [join $position _] {*}[dict values [dict get $use_count $position]] \
+        [expr {[llength $listed] ? " ([join $listed {, }])" : ""}]]
+}
+set free_total [tcl::mathop::+ 0 {*}[lmap insts [dict values $free_spares] { llength $insts }]]
+puts "USED total $used_total used $free_total free of [expr {$used_total + $free_total}] spares,\
+    [dict size $used_kinds] of [dict size $clusters] clusters with a used spare"
+result "used spares" [expr {![llength $used_on_tie]}] \
+    [string trim "[llength $used_on_tie] of $used_total used spares with an input on a tie or on no net [join [lrange $used_on_tie 0 4] {; }]"]
+
 # SAMPLE POINTS
 set core [$block getCoreArea]
 set row_spans {}
@@ -170,9 +285,10 @@ result "sample points" [expr {$sample_count > 0}] "$sample_count points every $s
 # nearest spare for every point comes from one sweep from each side over the spares sorted by x.
 foreach kind [dict keys $cluster_mix] {
     if {$kind eq "TIELOx1"} continue
-    set positions [lsort -real -index 0 [lmap inst [dict get $spares $kind] { centre $inst }]]
+    set insts [expr {[dict exists $free_spares $kind] ? [dict get $free_spares $kind] : {}}]
+    set positions [lsort -real -index 0 [lmap inst $insts { centre $inst }]]
     if {![llength $positions] || !$sample_count} {
-        result "reach $kind" 0 "no spare of this kind or no sample points"
+        judge "reach $kind" 0 "no free spare of this kind or no sample points" "none left"
         continue
     }
     set worst -1.0
@@ -206,8 +322,9 @@ foreach kind [dict keys $cluster_mix] {
             incr point -1
         }
     }
-    result "reach $kind" [expr {$worst <= $reach_limit}] \
-        [format "%.1f um at (%.1f, %.1f), limit %.0f um" $worst {*}$worst_point $reach_limit]
+    judge "reach $kind" [expr {$worst <= $reach_limit}] \
+        [format "%.1f um at (%.1f, %.1f), limit %.0f um" $worst {*}$worst_point $reach_limit] \
+        [expr {$worst <= $reach_limit ? "within" : "over"}]
 }
 
 # REGISTERS OF RELEASE 1.2'S CHANGE
@@ -275,29 +392,7 @@ foreach label $gated {
     lappend change $label "hold loop AO22" AO22x1 $label "hold loop INV QN" INVx2 $label "hold loop INV enable" INVx2
 }
 
-# FREE SPARES
-# A spare is free when no pin takes its output.
-proc is_free {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]] > 0} { return 0 }
-        foreach other [$net getITerms] {
-            if {$other ne $iterm && [$other isInputSignal]} { return 0 }
-        }
-    }
-    return 1
-}
-set free_spares {}
-dict for {kind insts} $spares {
-    if {$kind eq "TIELOx1"} continue
-    foreach inst $insts {
-        if {[is_free $inst]} { dict lappend free_spares $kind $inst }
-    }
-}
-set free_count [tcl::mathop::+ 0 {*}[lmap insts [dict values $free_spares] { llength $insts }]]
-puts "FREE $free_count of [expr {$spare_cells - $ties}] spares drive no pin"
+puts "FREE $quiet_count of [expr {$spare_cells - $ties}] spares drive no pin"
 
 # ASSIGNMENT
 # Candidates are the free spares of a cell's kinds within reach of every register that it
@@ -338,6 +433,7 @@ for {set cell 0} {$cell < $cell_count} {incr cell} {
 foreach {inst cell} [array get owner] { set assigned($cell) $inst }
 
 set unassigned 0
+set missing_kinds {}
 set used_clusters {}
 set hold_loop_cells 0
 for {set cell 0} {$cell < $cell_count} {incr cell} {
@@ -346,6 +442,7 @@ for {set cell 0} {$cell < $cell_count} {incr cell} {
     set register [join [lmap label $labels { short $label }] +]
     if {![info exists assigned($cell)]} {
         incr unassigned
+        dict incr missing_kinds [join $kinds /]
         set candidates [llength $candidates_of($cell)]
         puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" $register $role [join $kinds /] - \
             [expr {$candidates ? "all $candidates free within $feed_limit um taken" : "none free within $feed_limit um"}]]
@@ -359,8 +456,9 @@ for {set cell 0} {$cell < $cell_count} {incr cell} {
     puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" \
         $register $role [regsub {_ASAP7.*$} [[$inst getMaster] getName] {}] [$inst getName] $reach]
 }
-result "assignment" [expr {$unassigned == 0}] \
-    "[expr {$cell_count - $unassigned}] of $cell_count cells on free spares within $feed_limit um of their registers, from [dict size $used_clusters] clusters"
+judge "assignment" [expr {$unassigned == 0}] \
+    "[expr {$cell_count - $unassigned}] of $cell_count cells on free spares within $feed_limit um of their registers, from [dict size $used_clusters] clusters" \
+    [expr {$unassigned ? "short of [join [lmap {kinds number} $missing_kinds { string cat "$number $kinds" }] {, }]" : "fits"}]
 
 # CLOCK PIN MOVES
 # In place of a hold loop, the spare flop's clock pin can move onto the net at the gated

@@ -78,6 +78,19 @@ proc spef_nets {file} {
     return $nets
 }
 
+# A spare flop is free, and on no chain, while its D, SI and SE are tied and QN drives nothing.
+# One that a fix has used is a register like any other.
+proc free_spare {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach pin {D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "" : [$net getFirstOutput]}]
+        if {$driver in {NULL ""} || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    set output [[$inst findITerm QN] getNet]
+    expr {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1}
+}
+
 proc seconds_since {start} { expr {([clock milliseconds] - $start) / 1000} }
 
 if {[catch {
@@ -175,9 +188,9 @@ if {[catch {
     }
 
     # ENDPOINT COUNTS
-    # Spare flops have SI tied and are on no chain.
     set scan_inputs [lmap cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
-        expr {[string match spare_* [get_full_name $cell]] ? [continue] : "[get_full_name $cell]/SI"}
+        set name [get_full_name $cell]
+        expr {[string match spare_* $name] && [free_spare $name] ? [continue] : "$name/SI"}
     }]
     set lockup_inputs [lmap cell [get_cells -quiet scan_lockup_*] { string cat [get_full_name $cell] /D }]
     if {![llength $scan_inputs] || ![llength $lockup_inputs]} {

@@ -114,6 +114,30 @@ proc is_scan_sink {sink} {
     expr {($pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]) || ($pin eq "D" && [is_lockup $inst])}
 }
 
+# A spare is free while every input is on its own cluster's tie, its clock pin is on the
+# free-running clk tree and nothing takes its output. A fix that uses a spare changes one of
+# these, and a spare flop that it has used must be on a chain like any other flop.
+proc spare_free {inst} {
+    if {![regexp {^spare_[0-9]+_[0-9]+_} [$inst getName] cluster]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            if {[lrange [source_of $net] 0 1] ne {port clk}} { return 0 }
+            continue
+        }
+        set driver [expr {$net eq "NULL" ? "" : [$net getFirstOutput]}]
+        if {$driver in {NULL ""}} { return 0 }
+        set tie [$driver getInst]
+        if {![string match $cluster* [$tie getName]] || ![string match TIELO* [[$tie getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 # CLOCK NETWORKS
 # From each clock port through buffers, inverters and clock gates to the clock pins.
 set clock_cells {}
@@ -188,6 +212,7 @@ set placed_area 0.0
 set kept_names {}
 set kinds {}
 set hold_mixed 0
+set spare_use {}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -211,6 +236,9 @@ foreach inst [$block getInsts] {
         set class end_caps
     } elseif {[string match spare_* $name]} {
         set class spare_cells
+        if {![string match TIELO* $master_name]} {
+            dict incr spare_use [list [regsub {_ASAP7.*$} $master_name {}] [expr {[spare_free $inst] ? "free" : "used"}]]
+        }
     } elseif {[dict exists $synthesized $plain_name]} {
         dict set kept_names $plain_name 1
         set synthesized_master [dict get $synthesized $plain_name]
@@ -288,6 +316,17 @@ puts [format "UTILIZATION %.2f%% (placed cells %.3f um2, taps and end caps %.3f 
     [expr {100.0 * ($placed_area + $tap_area + $macro_area) / $core_area}] $placed_area $tap_area $macro_area $core_area]
 puts [format "INFO utilization without taps and end caps %.2f%%" [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
 
+# SPARES BY USE
+# The spare class, ties left out, split into the spares that a fix has used and those still free.
+puts "SPARE_USE kind used free"
+set spare_kinds [lsort -unique [lmap key [dict keys $spare_use] { lindex $key 0 }]]
+foreach kind $spare_kinds {
+    set numbers [lmap use {used free} { expr {[dict exists $spare_use [list $kind $use]] ? [dict get $spare_use [list $kind $use]] : 0} }]
+    puts [format "SPARE_USE %-10s %4d %4d" $kind {*}$numbers]
+}
+set spare_totals [lmap use {used free} { tcl::mathop::+ 0 {*}[dict values [dict filter $spare_use key [list * $use]]] }]
+puts [format "SPARE_USE %-10s %4d %4d" total {*}$spare_totals]
+
 # NAMES BY CLASS
 foreach {class counted description} $classes {
     foreach {kind number} [lsort -stride 2 -index 1 -integer -decreasing [dict filter $kinds key [list $class *]]] {
@@ -316,34 +355,22 @@ dict for {kind number} $removed { puts [format "INFO %7d %s" $number $kind] }
 
 # SCAN SEGMENTS
 # Every SI pin, lockup latch input and scan_out port ends one segment, which begins at a scan
-# flop's QN, a lockup latch's Q or a scan_in port. An unused spare flop is on no chain. One
-# that a fix has used, with a pin off its cluster's tie or a load on QN, must be on a chain
-# like any other flop.
-proc spare_unused {inst} {
-    foreach pin {D SI SE} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL"} { return 0 }
-        set driver [$net getFirstOutput]
-        if {$driver in {NULL ""} || ![string match spare_* [[$driver getInst] getName]]
-            || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} { return 0 }
-    }
-    set output [[$inst findITerm QN] getNet]
-    expr {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1}
-}
-
+# flop's QN, a lockup latch's Q or a scan_in port. Free spare flops are on no chain.
 set segments {}
 set capturing {}
 set spare_flops 0
-set used_spare_flops 0
+set used_spare_flops {}
+set used_spare_gates 0
 set spare_scan_pins 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match spare_* [$inst getName]]} {
         if {[string match SDF* $master_name] || [string match ICG* $master_name]} { incr spare_scan_pins }
+        if {[string match ICG* $master_name] && ![spare_free $inst]} { incr used_spare_gates }
         if {[string match SDF* $master_name]} {
             incr spare_flops
-            if {[spare_unused $inst]} continue
-            incr used_spare_flops
+            if {[spare_free $inst]} continue
+            lappend used_spare_flops $inst
         } else {
             continue
         }
@@ -456,7 +483,25 @@ result "segment clock relations" [expr {$relation_total == [llength $segments]}]
     "$relation_total segments in the relations, [llength $segments] found, $untraced_segments left out with a start or clock pin not traced"
 result "scan enable pins" [expr {$scan_enable_pins >= [dict get $count scan_flops]}] \
     "$scan_enable_pins SE pins reached from scan_en, [dict get $count scan_flops] scan flops, spares left out"
-result "spare scan enable pins" [expr {$spare_scan_enable_pins <= $used_spare_flops}] \
-    "$spare_scan_enable_pins of $spare_scan_pins spare SE pins reached from scan_en, $spare_flops spare flops, $used_spare_flops of them used and held to the chains"
+result "spare scan enable pins" [expr {$spare_scan_enable_pins <= [llength $used_spare_flops] + $used_spare_gates}] \
+    "$spare_scan_enable_pins of $spare_scan_pins spare SE pins reached from scan_en, $spare_flops spare flops, [llength $used_spare_flops] of them used and held to the chains[expr {$used_spare_gates ? ", $used_spare_gates spare clock gates used" : ""}]"
+
+# Used spare flops
+# Each must take SE from scan_en without inversion and launch a segment. Part of the scan_en
+# tree carries its complement, on which a flop would shift in functional mode. The SI of the
+# flop ends a segment of its own, which the segment check above has judged.
+set unchained {}
+foreach inst $used_spare_flops {
+    lassign [source_of [[$inst findITerm SE] getNet]] kind source passed
+    set inverters [lmap cell $passed { expr {[regexp {^(INV|CKINV)} [[$cell getMaster] getName]] ? $cell : [continue]} }]
+    set enabled [expr {$kind eq "port" && $source eq "scan_en" && [llength $inverters] % 2 == 0}]
+    set launching 0
+    foreach sink [lindex [sinks_of [[$inst findITerm QN] getNet]] 0] {
+        if {[is_scan_sink $sink]} { set launching 1 }
+    }
+    if {!$enabled || !$launching} { lappend unchained [plain [$inst getName]] }
+}
+result "used spare flops" [expr {![llength $unchained]}] \
+    [string trim "[expr {[llength $used_spare_flops] - [llength $unchained]}] of [llength $used_spare_flops] used spare flops take SE from scan_en without inversion and drive a scan input [lrange $unchained 0 4]"]
 
 finish
