@@ -4,6 +4,7 @@ SHELL = /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
+include eco/eco.mk
 
 # BUILD
 .PHONY: all
@@ -15,21 +16,38 @@ all: flow-gds views
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 # after a change that moves them. The release target adds the command's release bars, under
 # which nothing may be open.
+#
+# Release 1.4 is release 1.3's routed database with the periodic AckReq ECO, under its own
+# configuration. LEVEL=base signs off release 1.3's own configuration and layout instead.
 SIGNOFF_CORES = 8
+SIGNOFF_FAILED = $(OWN_BUILD)/signoff.failed
+LEVEL ?= eco
+ifeq ($(LEVEL),base)
 SIGNOFF_CONFIG = signoff/caledonia_seg.toml
 SIGNOFF_OUT = build/signoff/caledonia_seg
-SIGNOFF_FAILED = $(OWN_BUILD)/signoff.failed
+SIGNOFF_BUILD = flow-gds views
+LEVEL_MAKE = $(MAKE) --no-print-directory
+else
+SIGNOFF_CONFIG = $(ECO_CONFIG)
+SIGNOFF_OUT = build/signoff/caledonia_seg-eco
+SIGNOFF_BUILD = eco-views
+LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_BUILD)/own SIM_BUILD=$(ECO_BUILD)/sim \
+    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_NETLIST=$(ECO_BUILD)/6_final.v SIGNOFF_DEF=$(ECO_BUILD)/6_final.def \
+    SIGNOFF_OUT=$(SIGNOFF_OUT) COUNT_SYNTH=$(FLOW_BUILD)/1_synth.v
+endif
 
 # Each step is a recipe line of its own, with failures collected in a file. make -n runs
-# every line that calls make, so the sign-off command must not share one with them.
-signoff: flow-gds views
+# every line that calls make, so the sign-off command must not share one with them. The ECO's
+# level adds the paths through its cells and its hold ends.
+signoff: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory xcheck-rtl || echo xcheck-rtl >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	$(LEVEL_MAKE) xcheck-rtl || echo xcheck-rtl >> $(SIGNOFF_FAILED)
+	$(LEVEL_MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || echo signoff >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory path-report || echo path-report >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory count-cells || echo count-cells >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
+	$(LEVEL_MAKE) path-report || echo path-report >> $(SIGNOFF_FAILED)
+	$(LEVEL_MAKE) count-cells || echo count-cells >> $(SIGNOFF_FAILED)
+	$(LEVEL_MAKE) scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
+	$(if $(filter base,$(LEVEL)),,$(MAKE) --no-print-directory eco-figures || echo eco-figures >> $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "FAILED: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The command compares a release with the recorded figures and records none itself, so a
@@ -38,10 +56,12 @@ release:
 	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
+# Release 1.3's function checks, and then those of the ECO's patched copy.
 SIGNOFF_CI_OUT ?= build/signoff-ci
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+signoff-ci: eco-src
+	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)-eco
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
@@ -78,11 +98,14 @@ scan-enable:
 # CELLS BY CLASS
 # Every cell of the final layout by the stage that added it and the paths it sits on, and the
 # hold buffers on each scan segment. The classes must add up to the placed cells.
+# The classes follow release 1.3's synthesis, since an ECO's layout holds exactly its cells.
+COUNT_SYNTH ?= $(FLOW_BUILD)/1_synth.v
+
 count-cells:
 	@mkdir -p $(OWN_BUILD)/cell_count
-	@SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	@SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SYNTH_NETLIST=$(COUNT_SYNTH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init scripts/count_cells.tcl > $(OWN_BUILD)/cell_count/count_cells.log 2>&1; \
-	    status=$$?; grep -E '^(CLASS|TOTAL|UTILIZATION|HOLD_PER_SEGMENT|SEGMENT_CLOCK|FAIL|COUNT CELLS)' $(OWN_BUILD)/cell_count/count_cells.log; \
+	    status=$$?; grep -E '^(CLASS|TOTAL|UTILIZATION|SPARE_USE|HOLD_PER_SEGMENT|SEGMENT_CLOCK|FAIL|COUNT CELLS)' $(OWN_BUILD)/cell_count/count_cells.log; \
 	    [ $$status -eq 0 ] && grep -q '^COUNT CELLS PASS' $(OWN_BUILD)/cell_count/count_cells.log
 
 # FIGURES OF TWO RELEASES
@@ -138,7 +161,7 @@ hold-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
+CHECK_STEPS = signoff-ci test-model eco-test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
 
 .PHONY: check
 check:
@@ -241,5 +264,5 @@ check-spares:
 	@mkdir -p $(OWN_BUILD)/spares
 	@SIGNOFF_DEF=$(SIGNOFF_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/check_spares.tcl > $(SPARES_LOG) 2>&1; \
-	    status=$$?; grep -E '^(LAYOUT|PASS|FAIL|SHARE|FREE|ASSIGN|MOVE|TOTAL|SPARES) ' $(SPARES_LOG); \
+	    status=$$?; grep -E '^(LAYOUT|PASS|FAIL|INFO|SHARE|USED|FREE|ASSIGN|MOVE|TOTAL|SPARES) ' $(SPARES_LOG); \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SPARES_LOG))" != "SPARES PASS" ]; then grep -q '^SPARES' $(SPARES_LOG) || tail -3 $(SPARES_LOG); exit 1; fi
