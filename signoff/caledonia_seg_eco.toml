@@ -37,12 +37,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The plan's estimate is 232 nets: 49 for the change (23 new nets, 22 existing nets that gain
-# or lose a pin, and the tie nets of the 4 clusters used), two for each of the 78 hold ends that
-# take a delay cell, and the tie nets of the 27 other clusters whose delay cells are used.
+# The plan's estimate is 237 nets: 54 for the change (25 new nets, 22 existing nets that gain
+# or lose a pin, the old D net of ack_request_q and the tie nets of its 6 clusters), two for
+# each of the 78 hold ends that take a delay cell, and the tie nets of the 27 other clusters
+# whose delay cells are used.
 [[goal]]
 figure = "nets_rerouted"
-max = 464
+max = 474
 
 # OUTLINE
 # Fixed at RTL freeze: a core of 420.012 x 104.22 um in a die of 422.172 x 106.38 um.
