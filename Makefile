@@ -56,12 +56,19 @@ release:
 	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
-# Release 1.3's function checks, and then those of the ECO's patched copy.
+# Release 1.3's function checks and those of the ECO's patched copy, side by side; each run's
+# log is shown once both have ended.
 SIGNOFF_CI_OUT ?= build/signoff-ci
 
 signoff-ci: eco-src
-	signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
-	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)-eco
+	@mkdir -p $(SIGNOFF_CI_OUT)-logs
+	@signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) \
+	    > $(SIGNOFF_CI_OUT)-logs/base.log 2>&1; echo $$? > $(SIGNOFF_CI_OUT)-logs/base.status & \
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)-eco \
+	    > $(SIGNOFF_CI_OUT)-logs/eco.log 2>&1; echo $$? > $(SIGNOFF_CI_OUT)-logs/eco.status & \
+	wait; \
+	cat $(SIGNOFF_CI_OUT)-logs/base.log $(SIGNOFF_CI_OUT)-logs/eco.log; \
+	test "$$(cat $(SIGNOFF_CI_OUT)-logs/base.status)" = 0 && test "$$(cat $(SIGNOFF_CI_OUT)-logs/eco.status)" = 0
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench

@@ -11,7 +11,7 @@ reader who had no part in the spare-cell section of the plan (release 1.3) had t
 requirements and that section, worked cases through it on release 1.3's placement, and
 added findings 36 to 47. A reader who had no part in release 1.4 (periodic AckReq as a
 metal-only fix on release 1.3's spares) had the requirements, the section Spare cells, the
-change and the new plan section, and added findings 48 to 51; findings 52 to 57 came up
+change and the new plan section, and added findings 48 to 51; findings 52 to 58 came up
 while the fix was built. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -463,3 +463,13 @@ named by their ``+test`` argument.
      - The ends and their setup slack are listed in one-corner sessions with the SPEF read
        before the SDC, as sign-off times them. The list then matches sign-off's count.
      - the hold-end counts of release 1.3's and the ECO's sign-off reports
+   * - 58
+     - The first mapping loaded the four registers from the QP context macro's own read
+       pin (``rd_out[127]``). The RTL reads the memory wrapper's output register, which
+       holds the word that intake read, while the macro's pin can change with the
+       write-back that follows. The bench does not run on the layout, and the equivalence
+       checks failed on the four registers and on ``ack_request_q``.
+     - serious
+     - The registers take the Q of ``u_qpc_ram.read_data[127]`` from the inverter that
+       already makes it for the write-back, as M's take bit 126.
+     - equivalence and the comparison with the RTL in run r22

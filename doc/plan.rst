@@ -702,9 +702,12 @@ Against release 1.3's final netlist the change needs four registers and one chan
 input:
 
 * the four ``fields[257]`` registers, one for each context, each loaded from bit 127 of the
-  QP context macro's read data (``rd_out[127]``) when its context is allocated. In release
-  1.3 the context's field registers sit behind the clock gate
-  ``g_store[i].u_fields_gate``, whose enable is the allocation select of that context;
+  QP context memory's read register (``u_qpc_ram.read_data[127]``, the wrapper's output
+  register behind the macro) when its context is allocated, as M's registers take bit
+  126. An inverter of release 1.3 already makes that register's Q for the write-back, and
+  the fix takes its output. In release 1.3 the context's field registers sit behind the
+  clock gate ``g_store[i].u_fields_gate``, whose enable is the allocation select of that
+  context;
 * the D input of ``ack_request_q``, which today is an inverter of ``context_desc_q[0]``
   (the descriptor's AckReq), and becomes AckReq or the context's bit with
   ``psn[3:0]`` = 15.
@@ -720,7 +723,7 @@ patched RTL with the context number free.
 
 The cone maps onto spare kinds as follows. The spare flops are on the free-running tree,
 so each register holds its value through an AO22 loop (the kit has no mux cell):
-``D = AO22(select_i, rd_out[127], select_i', Q)``, with one inverter for the inverted
+``D = AO22(select_i, read_data[127], select_i', Q)``, with one inverter for the inverted
 select and one to make Q from QN. The cluster has no tie-high, so every gate below uses all
 its inputs, and the OAI22 of the rule takes AckReq' on both of its B inputs:
 
@@ -732,7 +735,7 @@ its inputs, and the OAI22 of the rule takes AckReq' on both of its B inputs:
      - inputs
    * - context register ``i`` (4)
      - SDFHx1, AO22x1, 2 INVx2 each
-     - ``rd_out[127]``, the context's gate enable, its own QN
+     - ``read_data[127]``, the context's gate enable, its own QN
    * - contexts 0 and 1, 2 and 3 merged
      - 2 OAI22x1
      - ``OAI22(sel0', QN0, sel1', QN1)`` is 1 where context 0 or 1 is read and holds 1

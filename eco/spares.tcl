@@ -58,12 +58,20 @@ proc join_pin {inst pin net} {
 }
 
 # LEAVES
-# The stored bit comes from the QP context macro's read data, as M (bit 126) does. Each
+# The stored bit is bit 127 of the QP context memory's read register, taken from the inverter
+# that already makes its Q for the write-back, as M (bit 126) is taken from bit 126. Each
 # context's enable is its field gate's enable. The context selects are the read selects of
 # M's own per-context registers, each found beside that register's QN on the gate that
 # merges the four contexts.
-set qpc_macro [find_inst $block u_control.u_config_memory.u_qpc_ram.u_macro]
-set stored_bit [pin_net $qpc_macro {rd_out[127]}]
+set read_register [find_inst $block u_control.u_config_memory.u_qpc_ram.read_data\[127\]\$_DFFE_PP_]
+set stored_bit ""
+foreach iterm [[pin_net $read_register QN] getITerms] {
+    if {[string match INV* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+        set stored_bit [pin_net [$iterm getInst] Y]
+    }
+}
+if {$stored_bit eq ""} { error "no inverter gives [$read_register getName] as Q" }
+puts "stored bit: [$stored_bit getName], the Q of [$read_register getName]"
 
 set builder u_datapath.u_header_builder
 set ack_register [find_inst $block $builder.ack_request_q\$_DFF_P_]
