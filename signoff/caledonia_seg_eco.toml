@@ -297,6 +297,7 @@ patch = "tests/faults/eco_mig_req_ipv6_dropped.patch"
 fails = "bench:run/test=latency"
 
 # PERIODIC ACKREQ
+# The random runs set bit [127] at random on every QP, and regport rewrites it during a message.
 [[fault]]
 patch = "tests/faults/eco_ack_periodic_ignored.patch"
 fails = "bench:run/test=random,seed=1"
