@@ -8,7 +8,7 @@ include eco/eco.mk
 
 # BUILD
 .PHONY: all
-all: flow-gds views
+all: flow-gds views eco
 
 # SIGN-OFF
 .PHONY: signoff release signoff-ci bench path-report count-cells scan-enable

@@ -387,7 +387,7 @@ named by their ``+test`` argument.
        QN (twice in the OA331), which the plan now states. The fix script stops unless a
        group holds exactly one other net, and the edit is proved against the patched RTL
        with the context number free.
-     - equivalence in run r22; the random runs, which draw bit ``[127]`` for each QP
+     - equivalence in run r23; the random runs, which draw bit ``[127]`` for each QP
    * - 49
      - The inverted select runs about 170 um from the context table to the header builder
        on one x1 NOR2, over three times a spare's 50 um reach, and the plan's setup
@@ -395,7 +395,7 @@ named by their ``+test`` argument.
      - moderate
      - Two spare BUFx2 repeat it at its thirds (clusters 3, 2 and 4, 1). The plan names the
        context number's path as the one to judge.
-     - the paths report through the fix's cells, and sign-off's slack and slew, in run r22
+     - the paths report through the fix's cells, and sign-off's slack and slew, in run r23
    * - 50
      - Mending release 1.3's 168 hold ends under 3.5 ps takes 78 of the 168 delay cells and
        empties the north-east band under the staging macros, so 13 grid points have no
@@ -404,14 +404,14 @@ named by their ``+test`` argument.
      - None to the scope: release 1.4 mends each end with a delay cell in reach, as it was
        asked. The spare check gives the reach over free spares and whether a change of
        release 1.2's size still fits, and the README lists the band without a delay cell.
-     - the spare check on the ECO's layout in run r22
+     - the spare check on the ECO's layout in run r23
    * - 51
      - The nets estimate left out the old D net of ``ack_request_q``, and the edit's own
        count equalled the estimate, so it could not test the goal of twice the estimate.
      - minor
      - The estimate counts that net (237 with the repeaters). The goal is judged on the
        sign-off command's count of nets whose wires differ from release 1.3's.
-     - the frozen check and goals in run r22
+     - the frozen check and goals in run r23
    * - 52
      - The ``scan_en`` tree has nets that carry its complement (the clock tree stage's
        ``scan_enable_inverted`` trunk and about ten others). A spare flop whose SE lands on
@@ -429,7 +429,7 @@ named by their ``+test`` argument.
      - moderate
      - The ECO's configuration has its own faults: the RTL ones patch the copy, the layout
        ones act on the ECO's DEF, netlist and chain list, and five more cover the change.
-     - the faults check of the ECO's configuration in run r22
+     - the faults check of the ECO's configuration in run r23
    * - 54
      - Chains 12 to 15 each gain a flop, so the load grows to 1,072 shift cycles and those
        chains change their inversion. A pattern set made from release 1.3's figures would
@@ -455,7 +455,7 @@ named by their ``+test`` argument.
      - serious
      - The build checks release 1.3's DEF against the hash of runs r20 and r21 before the
        edit, and the frozen check starts from that DEF.
-     - every build of the fix (runs r22 and r23)
+     - every build of the fix (runs r23 and r24)
    * - 57
      - The fix's own session, with both corners loaded and the SPEF read after the SDC,
        listed 0 and then 51 hold ends under 3.5 ps at FF, where sign-off reads 168.
@@ -472,4 +472,4 @@ named by their ``+test`` argument.
      - serious
      - The registers take the Q of ``u_qpc_ram.read_data[127]`` from the inverter that
        already makes it for the write-back, as M's take bit 126.
-     - equivalence and the comparison with the RTL in run r22
+     - equivalence and the comparison with the RTL in run r23
