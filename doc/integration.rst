@@ -174,6 +174,14 @@ part in the function or the chains, and their flops and clock gates are clocked 
 needs only the block's new GDS, netlist, timing models and parasitics. The plan's section
 Spare cells gives the mix, the grid and the rules that such a fix follows.
 
+Release 1.4 is such a fix (periodic AckReq, plan section Periodic AckReq). It uses 103 of
+the 1,288 spare cells: 25 for the change, among them four scan flops that join chains 12
+to 15, and 78 delay cells on port hold ends. Its outline, pins, pin order, cells, fill,
+clock tree and the layers above M7 are release 1.3's, so the chip takes its new GDS,
+netlist, scan chain description, timing models and parasitics. Its chains are longer by
+one flop in chains 12 to 15, so a scan load takes 1,072 shift cycles (interface note,
+section Test modes).
+
 Size, pins and supply
 ---------------------
 
