@@ -90,4 +90,26 @@ Why the figures moved
   register, the register nearest the mean clock arrival, moved by 0.14 ps.
 * Setup at TT and FF and the skew moved by under 0.5 ps for the same reason.
 
-Nothing failed in this run.
+Paths through the fix
+---------------------
+
+``make eco-paths`` times every path through the 103 used spares, on the sign-off command's
+parasitics, one corner a session:
+
+.. code-block:: text
+
+   worst func SS max 96.4 ps at through spare_5_1_hb3_0/Y, 111 paths, 0 under the 3.5 ps hold margin
+   worst func FF min 9.9 ps at to spare_1_3_sdfh_1/SI, 111 paths, 0 under the 3.5 ps hold margin
+   worst shift SS max 4581.3 ps at through spare_9_1_hb3_0/Y, 111 paths, 0 under the 3.5 ps hold margin
+   worst shift FF min 9.9 ps at to spare_1_3_sdfh_1/SI, 111 paths, 0 under the 3.5 ps hold margin
+
+The worst setup is a ``pld_tdata`` port path through an HB3 about 45 um from its end; the
+AckReq path from the context number, through the decode, the merge, the select's two
+repeaters and the rule, has +113.0 ps at SS. The first layout of r22, with the select
+driven over its whole length by the NOR2, read +139.0 ps on the flow's extraction, so the
+repeaters follow the reach rule of the plan and gain no slack. The worst hold, +9.9 ps, is
+the new scan segment from ``u_gather_walker.address[55]`` into ``spare_1_3_sdfh_1``; the
+register loops have +47.9 ps and more. The flow's extraction and sign-off's agree to 0.0 ps
+on the 100 worst hold ends in ``func`` and ``shift`` (``make hold-compare``).
+
+The make target ended without a failed step in 83 minutes. Nothing failed in this run.
