@@ -109,7 +109,7 @@ repeaters and the rule, has +113.0 ps at SS. The first layout of r22, with the s
 driven over its whole length by the NOR2, read +139.0 ps on the flow's extraction, so the
 repeaters follow the reach rule of the plan and gain no slack. The worst hold, +9.9 ps, is
 the new scan segment from ``u_gather_walker.address[55]`` into ``spare_1_3_sdfh_1``; the
-register loops have +47.9 ps and more. The flow's extraction and sign-off's agree to 0.0 ps
+register loops have +48.3 ps and more. The flow's extraction and sign-off's agree to 0.0 ps
 on the 100 worst hold ends in ``func`` and ``shift`` (``make hold-compare``).
 
 The make target ended without a failed step in 83 minutes. Nothing failed in this run.
