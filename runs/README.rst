@@ -5,12 +5,15 @@ Each row is one run of the flow. Slack is at the slow corner in ``func`` unless 
 record says otherwise. A record of each run that decided something is beside this file.
 
 ``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r20 (before that
-r14 and r10, and release 1.2's rows, now removed, in r17), and the sign-off's ``record``
+r14 and r10, and release 1.2's rows, now removed, in r17), and its ``caledonia_seg-eco``
+rows in run r23, and the sign-off's ``record``
 check compares every later whole run with it. The pictures up to r14 are the routed block
 as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide. ``r16_eco_cells.png`` was
 drawn by release 1.2's ECO picture script with the signal wires hidden and a cross over
 each cell of the ECO, and ``r20_spares.png`` by ``flow/spares_picture.tcl``, with every
-spare cell marked in yellow on the routed block and the wires hidden.
+spare cell marked in yellow on the routed block and the wires hidden. ``r23_eco.png`` was
+drawn by ``eco/picture.tcl`` and reduced to 1,000 pixels and 64 colours: the spares that
+release 1.4's fix uses are crossed and the nets that it routed again drawn in yellow.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +239,23 @@ spare cell marked in yellow on the routed block and the wires hidden.
      - 0
      - 0 (router); DRC deck clean
      - 11,016.0 cells with 1,344 spares; die 44,911
+   * - r22, release 1.4's fix on release 1.3's spares, trial sign-off runs
+     - 1280ff7 to 8b462c0
+     - the edit, final database and views; sign-off with ``equiv`` and ``rtl`` failing on
+       the first mapping, then passing
+     - +64.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 (router)
+     - 11,016.0 cells, 103 spares used, none added; die 44,911
+   * - r23, whole sign-off of release 1.4 with recording
+     - 8b462c0
+     - whole sign-off of the ECO's configuration, six modes: SIGNOFF PASS (30 passed); own
+       checks pass; faults 26 of 26
+     - +64.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,016.0 cells, 103 spares used, none added; die 44,911
