@@ -839,3 +839,41 @@ spare delay cell ahead of each end's D pin, the least slack first: the nearest H
 least among the 168 is 296 ps). Each cluster has two HB1 and one HB3, and the ends crowd
 under the staging macros and the ``req_*`` pins, so the delay cells in reach run out: 78
 ends are mended and 90 are left under the margin with that reason, still meeting hold.
+
+Cost to the reserve
+~~~~~~~~~~~~~~~~~~~
+
+The spare check on release 1.4's layout (run r23) counts 103 used and 1,185 free spares, a
+used spare in 33 of the 56 clusters. Clusters 1, 3 and 2, 3 give up both flops, both AO22
+and all four inverters; 2, 2, 3, 2, 4, 1 and 5, 0 one to four gates each. The hold ends take
+every delay cell of 25 clusters (columns 4 to 13 over the staging macros and the request
+queue, and 10, 0), two HB1 of 12, 1 and one of 11, 0.
+
+.. list-table:: Spares left after release 1.4
+   :header-rows: 1
+
+   * - kind
+     - used
+     - free
+   * - ``SDFHx1``, ``AO22x1``
+     - 4 each
+     - 108 each
+   * - ``INVx2``
+     - 8
+     - 216
+   * - ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``OAI22x1``
+     - 2, 1, 3, 3
+     - 110, 111, 109, 53
+   * - ``HB1xp67``, ``HB3xp67``
+     - 53, 25
+     - 59, 31
+   * - ``ICGx3``, ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``XOR2x1``
+     - 0
+     - 56 each
+
+A change of release 1.2's size still fits: its 38 cells, hold loops included, find free
+spares within 50 um of their registers in 8 clusters. Over the free spares, a standard-cell
+position lies up to 53 um from a flop, an inverter or an AO22 at the north-west corner
+beside clusters 1, 3 and 2, 3, and up to 105 um from a delay cell in the north-east, so a
+later hold fix there has no delay cell in reach and must take its delay from routing or
+from cells further away.
