@@ -846,8 +846,8 @@ Cost to the reserve
 The spare check on release 1.4's layout (run r23) counts 103 used and 1,185 free spares, a
 used spare in 33 of the 56 clusters. Clusters 1, 3 and 2, 3 give up both flops, both AO22
 and all four inverters; 2, 2, 3, 2, 4, 1 and 5, 0 one to four gates each. The hold ends take
-every delay cell of 25 clusters (columns 4 to 13 over the staging macros and the request
-queue, and 10, 0), two HB1 of 12, 1 and one of 11, 0.
+every delay cell of 25 clusters, in columns 4 to 13 under the staging macros and the
+request queue (rows 1 to 3, and cluster 10, 0), two HB1 of 12, 1 and one of 11, 0.
 
 .. list-table:: Spares left after release 1.4
    :header-rows: 1
