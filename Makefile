@@ -30,7 +30,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory
 else
 SIGNOFF_CONFIG = $(ECO_CONFIG)
 SIGNOFF_OUT = build/signoff/caledonia_seg-eco
-SIGNOFF_BUILD = eco-views
+SIGNOFF_BUILD = eco
 LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_BUILD)/own SIM_BUILD=$(ECO_BUILD)/sim \
     RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_NETLIST=$(ECO_BUILD)/6_final.v SIGNOFF_DEF=$(ECO_BUILD)/6_final.def \
     SIGNOFF_OUT=$(SIGNOFF_OUT) COUNT_SYNTH=$(FLOW_BUILD)/1_synth.v

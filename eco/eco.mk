@@ -6,8 +6,11 @@ ECO_BUILD = build/eco
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_COPIED = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/cells/*.sv)) tb/README.rst model/caledonia_model.py
-ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCE)/%)
+# The sub-makes of the ECO's sign-off set RTL_FILES to the copy, so the copy's own list is
+# taken from rtl/ directly.
+ECO_BASE_RTL = rtl/cseg_pkg.sv $(filter-out rtl/cseg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_COPIED = $(ECO_BASE_RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/cells/*.sv)) tb/README.rst model/caledonia_model.py
+ECO_RTL_FILES = $(ECO_BASE_RTL:%=$(ECO_SOURCE)/%)
 ECO_CONFIG = signoff/caledonia_seg_eco.toml
 
 # PATCHED COPY
@@ -128,7 +131,8 @@ $(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb eco/picture.tcl
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
-eco: eco-views
+# The patched copy's synthesis is the equivalence reference of the ECO's sign-off.
+eco: eco-views eco-src $(ECO_BUILD)/1_synth.v
 
 include tools/eco.mk
 
