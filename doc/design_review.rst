@@ -455,7 +455,7 @@ named by their ``+test`` argument.
      - serious
      - The build checks release 1.3's DEF against the hash of runs r20 and r21 before the
        edit, and the frozen check starts from that DEF.
-     - every build of the fix (runs r23 and r24)
+     - every build of the fix (runs r23 to r25)
    * - 57
      - The fix's own session, with both corners loaded and the SPEF read after the SDC,
        listed 0 and then 51 hold ends under 3.5 ps at FF, where sign-off reads 168.
