@@ -259,3 +259,23 @@ release 1.4's fix uses are crossed and the nets that it routed again drawn in ye
      - 0
      - 0 (router); DRC deck clean
      - 11,016.0 cells, 103 spares used, none added; die 44,911
+   * - r24, release 1.4 from a clean checkout of 99277f8
+     - 99277f8
+     - the flow (DEF of r20), the fix (DEF of r23), own checks; sign-off FAIL: the build
+       made no patched copy or its synthesis
+     - +64.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 (router)
+     - 11,016.0 cells, 103 spares used; die 44,911
+   * - r25, release 1.4 from a clean checkout
+     - b32c373
+     - the flow (DEF of r20), the fix (DEF of r23), views, whole sign-off with the release
+       bars: SIGNOFF PASS (30 passed); own checks pass; faults 26 of 26
+     - +64.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 (router); DRC deck clean
+     - 11,016.0 cells, 103 spares used, none added; die 44,911
