@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.94118,
-      "target_ns": 0.94118
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "reg_clk",

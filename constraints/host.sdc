@@ -23,5 +23,5 @@ set_output_delay {*}$core_clock -min 0 [get_ports pld_tready]
 # launched by clk only so that its path has a start; the path to the first stage is bounded to
 # one core period and has no hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -20,4 +20,4 @@ set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n] -to $tdo_rele
 
 # TAP RESET INTO THE CORE
 # trst_n also enters a synchronizer on clk. Its bound there is its 20 ns budget plus one core period.
-set_max_delay 20941 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk]
+set_max_delay 20800 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk]

@@ -54,8 +54,8 @@ sdc = ["constraints/scan_enable.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist", "tap"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # MACROS
 [[macro]]
