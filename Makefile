@@ -4,11 +4,15 @@ SHELL = /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
-include eco/eco.mk
+
+# CORE CLOCK
+# The own-check benches run the core clock at the design's period.
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+$(if $(CORE_PERIOD_NS),,$(error no core clock period in design.json))
 
 # BUILD
 .PHONY: all
-all: flow-gds views eco
+all: flow-gds views
 
 # SIGN-OFF
 .PHONY: signoff release signoff-ci bench path-report count-cells scan-enable
@@ -16,38 +20,22 @@ all: flow-gds views eco
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 # after a change that moves them. The release target adds the command's release bars, under
 # which nothing may be open.
-#
-# Release 1.4 is release 1.3's routed database with the periodic AckReq ECO, under its own
-# configuration. LEVEL=base signs off release 1.3's own configuration and layout instead.
 SIGNOFF_CORES = 8
 SIGNOFF_FAILED = $(OWN_BUILD)/signoff.failed
-LEVEL ?= eco
-ifeq ($(LEVEL),base)
 SIGNOFF_CONFIG = signoff/caledonia_seg.toml
 SIGNOFF_OUT = build/signoff/caledonia_seg
-SIGNOFF_BUILD = flow-gds views
-LEVEL_MAKE = $(MAKE) --no-print-directory
-else
-SIGNOFF_CONFIG = $(ECO_CONFIG)
-SIGNOFF_OUT = build/signoff/caledonia_seg-eco
-SIGNOFF_BUILD = eco
-LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_BUILD)/own SIM_BUILD=$(ECO_BUILD)/sim \
-    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_NETLIST=$(ECO_BUILD)/6_final.v SIGNOFF_DEF=$(ECO_BUILD)/6_final.def \
-    SIGNOFF_OUT=$(SIGNOFF_OUT) COUNT_SYNTH=$(FLOW_BUILD)/1_synth.v
-endif
+SUB_MAKE = $(MAKE) --no-print-directory
 
 # Each step is a recipe line of its own, with failures collected in a file. make -n runs
-# every line that calls make, so the sign-off command must not share one with them. The ECO's
-# level adds the paths through its cells and its hold ends.
-signoff: $(SIGNOFF_BUILD)
+# every line that calls make, so the sign-off command must not share one with them.
+signoff: flow-gds views
 	@mkdir -p $(OWN_BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(LEVEL_MAKE) xcheck-rtl || echo xcheck-rtl >> $(SIGNOFF_FAILED)
-	$(LEVEL_MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) xcheck-rtl || echo xcheck-rtl >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || echo signoff >> $(SIGNOFF_FAILED)
-	$(LEVEL_MAKE) path-report || echo path-report >> $(SIGNOFF_FAILED)
-	$(LEVEL_MAKE) count-cells || echo count-cells >> $(SIGNOFF_FAILED)
-	$(LEVEL_MAKE) scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
-	$(if $(filter base,$(LEVEL)),,$(MAKE) --no-print-directory eco-figures || echo eco-figures >> $(SIGNOFF_FAILED))
+	$(SUB_MAKE) path-report || echo path-report >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) count-cells || echo count-cells >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "FAILED: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The command compares a release with the recorded figures and records none itself, so a
@@ -56,19 +44,10 @@ release:
 	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
-# Release 1.3's function checks and those of the ECO's patched copy, side by side; each run's
-# log is shown once both have ended.
 SIGNOFF_CI_OUT ?= build/signoff-ci
 
-signoff-ci: eco-src
-	@mkdir -p $(SIGNOFF_CI_OUT)-logs
-	@signoff run signoff/caledonia_seg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) \
-	    > $(SIGNOFF_CI_OUT)-logs/base.log 2>&1; echo $$? > $(SIGNOFF_CI_OUT)-logs/base.status & \
-	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)-eco \
-	    > $(SIGNOFF_CI_OUT)-logs/eco.log 2>&1; echo $$? > $(SIGNOFF_CI_OUT)-logs/eco.status & \
-	wait; \
-	cat $(SIGNOFF_CI_OUT)-logs/base.log $(SIGNOFF_CI_OUT)-logs/eco.log; \
-	test "$$(cat $(SIGNOFF_CI_OUT)-logs/base.status)" = 0 && test "$$(cat $(SIGNOFF_CI_OUT)-logs/eco.status)" = 0
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
@@ -83,6 +62,21 @@ path-report:
 	    > $(OWN_BUILD)/paths/func_SS.log 2>&1; \
 	    status=$$?; grep -E '^(path|FAIL)' $(OWN_BUILD)/paths/func_SS.log; \
 	    [ $$status -eq 0 ] && grep -q '^PATHS DONE' $(OWN_BUILD)/paths/func_SS.log
+
+# FAILING SETUP ENDS BY UNIT
+# Setup ends that fail at SS in func on the placed layout, before the clock tree and its timing
+# repair, by unit and path class, with wires estimated from placement. They show what synthesis
+# and placement left for the repair.
+UNITS_DEF ?= $(FLOW_BUILD)/3_3_place.def
+UNITS_LOG = $(OWN_BUILD)/units/$(basename $(notdir $(UNITS_DEF))).log
+
+.PHONY: failing-units
+failing-units: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(OWN_BUILD)/units
+	@SIGNOFF_DEF=$(UNITS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_PINNED) openroad -exit -no_init -threads 4 \
+	    scripts/report_failing_units.tcl > $(UNITS_LOG) 2>&1; \
+	    status=$$?; grep -E '^(layout|count|unit|  register|FAIL)' $(UNITS_LOG); \
+	    [ $$status -eq 0 ] && grep -q '^FAILING UNITS DONE' $(UNITS_LOG)
 
 # SCAN ENABLE PATHS
 # scan_en to every SE pin of the scan flops and clock gates in the scan_enable mode, at SS and
@@ -105,7 +99,6 @@ scan-enable:
 # CELLS BY CLASS
 # Every cell of the final layout by the stage that added it and the paths it sits on, and the
 # hold buffers on each scan segment. The classes must add up to the placed cells.
-# The classes follow release 1.3's synthesis, since an ECO's layout holds exactly its cells.
 COUNT_SYNTH ?= $(FLOW_BUILD)/1_synth.v
 
 count-cells:
@@ -168,7 +161,7 @@ hold-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CHECK_STEPS = signoff-ci test-model eco-test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
+CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
 
 .PHONY: check
 check:
