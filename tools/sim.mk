@@ -13,7 +13,7 @@ $(SIM_BUILD)/xcheck_rtl.f: $(RTL_FILES) $(MACRO_MODELS) tb/reset_xcheck_tb.sv
 
 .PHONY: xcheck-rtl
 xcheck-rtl: $(SIM_BUILD)/xcheck_rtl.f
-	cd $(SIM_BUILD) && $(POPPY) sim -f xcheck_rtl.f --top reset_xcheck_tb --seed 1 > xcheck_rtl.log 2>&1 \
+	cd $(SIM_BUILD) && $(POPPY) sim -f xcheck_rtl.f --top reset_xcheck_tb --seed 1 +period_ns=$(CORE_PERIOD_NS) > xcheck_rtl.log 2>&1 \
 	    || { grep -m5 ERROR xcheck_rtl.log; tail -3 xcheck_rtl.log; exit 1; }
 	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_rtl.log
 
@@ -39,13 +39,13 @@ scan-shift:
 # MEMORY BIST THROUGH THE TAP ON THE NETLIST
 mbist:
 	$(call netlist_file_list,mbist,tb/mbist_tap_tb.sv)
-	@cd $(OWN_BUILD)/mbist && $(NETLIST_SIM) -f files.f --top mbist_tap_tb --seed 1 > mbist.log 2>&1; \
+	@cd $(OWN_BUILD)/mbist && $(NETLIST_SIM) -f files.f --top mbist_tap_tb --seed 1 +period_ns=$(CORE_PERIOD_NS) > mbist.log 2>&1; \
 	    status=$$?; grep -E '(PASS|FAIL) |MBIST' mbist.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^MBIST PASS' mbist.log; then grep -q 'MBIST' mbist.log || tail -3 mbist.log; exit 1; fi
 
 # FOUR-STATE RESET CHECK ON THE NETLIST
 xcheck-netlist:
 	$(call netlist_file_list,xcheck_netlist,tb/reset_xcheck_tb.sv)
-	@cd $(OWN_BUILD)/xcheck_netlist && $(NETLIST_SIM) -f files.f --top reset_xcheck_tb --seed 1 > xcheck_netlist.log 2>&1; \
+	@cd $(OWN_BUILD)/xcheck_netlist && $(NETLIST_SIM) -f files.f --top reset_xcheck_tb --seed 1 +period_ns=$(CORE_PERIOD_NS) > xcheck_netlist.log 2>&1; \
 	    status=$$?; grep -m5 -E 'unknown|XCHECK|watchdog' xcheck_netlist.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' xcheck_netlist.log; then grep -q 'unknown\|XCHECK\|watchdog' xcheck_netlist.log || tail -3 xcheck_netlist.log; exit 1; fi
