@@ -58,6 +58,8 @@ model: model-tools
 	$(call model_run,pipeline_stall,$(PIPELINE_MODEL),HAZARD_RULE,1,stuttering,$(MODEL_THREADS),)
 	$(call model_run,pipeline_unprotected,$(PIPELINE_MODEL),HAZARD_RULE,2,stuttering,1,packet cut past the end of its message)
 
+MODEL_TESTS = $(MODEL_ROOT)/tests/test_model.py $(MODEL_ROOT)/tests/test_model_ack_request.py
+
 test-model:
 	@$(MODEL_PYTHON) -c 'import pytest' 2> /dev/null || $(MODEL_PYTHON) -m pip install -q pytest
-	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_ROOT)/tests/test_model.py
+	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_TESTS)

@@ -213,7 +213,72 @@ scheme = "qualified"
 from = ["u_mbist.pass"]
 reason = "pass bits settled before done passes its synchronizer, and read only after it"
 
-# OWN CHECKS
+# BENCH AND RESET CHECK
+[[fault]]
+patch = "tests/faults/xcheck_rdreq_last_unreset.patch"
+command = "make xcheck-rtl"
+says = "unknown control output"
+
+[[fault]]
+patch = "tests/faults/context_freed_before_last_read.patch"
+fails = "bench:run/test=gather"
+
+[[fault]]
+patch = "tests/faults/bist_hold_released_at_run_end.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/av_ram_bist_fail_tied_low.patch"
+fails = "bench:run/test=bist_fault,memory_stuck_zero=u_stage_b0_lo,u_stage_b1_lo,u_av_ram,u_sge_ram,u_rq_ram1"
+
+[[fault]]
+patch = "tests/faults/output_valid_kept_through_reset.patch"
+fails = "bench:run/test=resets,seed=1"
+
+# MIGREQ
+[[fault]]
+patch = "tests/faults/mig_req_held_zero.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/mig_req_from_bit_127.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/mig_req_per_packet.patch"
+fails = "bench:run/test=regport"
+
+[[fault]]
+patch = "tests/faults/mig_req_context_0_only.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/mig_req_ipv6_dropped.patch"
+fails = "bench:run/test=latency"
+
+# PERIODIC ACKREQ
+# The random runs set bit [127] at random on every QP, and regport rewrites it during a message.
+[[fault]]
+patch = "tests/faults/ack_periodic_ignored.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/ack_periodic_from_bit_126.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/ack_periodic_psn_zero.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/ack_periodic_per_packet.patch"
+fails = "bench:run/test=regport"
+
+[[fault]]
+patch = "tests/faults/ack_periodic_context_0_only.patch"
+fails = "bench:run/test=random,seed=1"
+
+# NETLIST AND LAYOUT
 [[fault]]
 name = "scan_flop_skipped"
 build = "tclsh tests/faults/scan_flop_skipped.tcl build/flow/scan_chains.txt build/flow/3_3_place.v build/flow/3_3_place.v"
@@ -247,47 +312,6 @@ build = "tclsh tests/faults/clock_buffer_slowed.tcl build/flow/6_final.def build
 command = "make clock-skew SIGNOFF_DEF=build/flow/6_final.def"
 says = "FAIL skew SS"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
-
-[[fault]]
-patch = "tests/faults/xcheck_rdreq_last_unreset.patch"
-command = "make xcheck-rtl"
-says = "unknown control output"
-
-[[fault]]
-patch = "tests/faults/context_freed_before_last_read.patch"
-fails = "bench:run/test=gather"
-
-[[fault]]
-patch = "tests/faults/bist_hold_released_at_run_end.patch"
-fails = "bench:run/test=bist"
-
-[[fault]]
-patch = "tests/faults/av_ram_bist_fail_tied_low.patch"
-fails = "bench:run/test=bist_fault,memory_stuck_zero=u_stage_b0_lo,u_stage_b1_lo,u_av_ram,u_sge_ram,u_rq_ram1"
-
-[[fault]]
-patch = "tests/faults/output_valid_kept_through_reset.patch"
-fails = "bench:run/test=resets,seed=1"
-
-[[fault]]
-patch = "tests/faults/mig_req_held_zero.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/mig_req_from_bit_127.patch"
-fails = "bench:run/test=random,seed=1"
-
-[[fault]]
-patch = "tests/faults/mig_req_per_packet.patch"
-fails = "bench:run/test=regport"
-
-[[fault]]
-patch = "tests/faults/mig_req_context_0_only.patch"
-fails = "bench:run/test=random,seed=1"
-
-[[fault]]
-patch = "tests/faults/mig_req_ipv6_dropped.patch"
-fails = "bench:run/test=latency"
 
 [[fault]]
 name = "mig_req_flop_unlisted"

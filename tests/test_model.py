@@ -22,11 +22,11 @@ def pattern_memory(address, length):
     return bytes((address + i) * 7 & 0xFF for i in range(length))
 
 
-def make_context(ipv6=False, mtu_code=0, next_psn=0x000100, mig_req=False, reserved=0):
+def make_context(ipv6=False, mtu_code=0, next_psn=0x000100, mig_req=False, ack_periodic=False):
     return model.QpContext(next_psn=next_psn, destination_qp=0xABCDEF, mtu_code=mtu_code,
                            ipv6=ipv6, av_index=3, pkey=0x8001, udp_source_port=0xC123,
                            traffic_class=0x5A, flow_label=0xBEEF1, hop_limit=0x33,
-                           mig_req=mig_req, reserved=reserved)
+                           mig_req=mig_req, ack_periodic=ack_periodic)
 
 
 def make_vector():
@@ -44,12 +44,12 @@ def make_entries(lengths, base=0x1000_0000):
 
 
 def build(kind=model.SEND, length=100, ipv6=False, mtu_code=0, next_psn=0x100,
-          lengths=(1 << 20,), solicited=False, mig_req=False, reserved=0):
+          lengths=(1 << 20,), solicited=False, mig_req=False, ack_periodic=False):
     request = model.WorkRequest(kind=kind, qp_index=5, length=length, first_entry=0,
                                 entry_count=len(lengths), solicited=solicited,
                                 immediate=0x11223344, rkey=0x55667788,
                                 remote_address=0x0123456789ABCDEF)
-    context = make_context(ipv6, mtu_code, next_psn, mig_req, reserved)
+    context = make_context(ipv6, mtu_code, next_psn, mig_req, ack_periodic)
     return request, model.build_packets(request, context, make_vector(),
                                         make_entries(lengths), pattern_memory)
 
@@ -396,14 +396,14 @@ def test_block_writes_psn_back_and_takes_entry_writes():
 def test_mig_req_is_bit_126():
     context = model.QpContext.from_word(1 << 126)
     assert context.mig_req
-    assert context.reserved == 0
+    assert not context.ack_periodic
     assert context.to_word() == 1 << 126
 
 
-def test_reserved_is_bit_127_alone():
+def test_bit_127_is_not_mig_req():
     context = model.QpContext.from_word(1 << 127)
     assert not context.mig_req
-    assert context.reserved == 1
+    assert context.ack_periodic
     assert context.to_word() == 1 << 127
 
 
@@ -423,8 +423,8 @@ def test_every_packet_carries_m(ipv6, kind):
             assert bth_m(packet.data) == int(mig_req)
 
 
-def test_reserved_bit_does_not_set_m():
-    _, packets = build(model.WRITE, 700, reserved=1)
+def test_ack_periodic_does_not_set_m():
+    _, packets = build(model.WRITE, 700, ack_periodic=True)
     for packet in packets:
         assert bth_m(packet.data) == 0
 
