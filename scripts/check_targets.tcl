@@ -114,4 +114,55 @@ result "SLVT share of cells" [expr {$share <= 35.0}] \
     [format "%.1f%% (%d of %d cells, at most 35%%); %.1f%% of cell area" $share $slvt_cells $cells \
         [expr {100.0 * $slvt_area / $cell_area}]]
 
+# SLVT BY UNIT
+# Logic cells carry no unit in their names, so each SLVT cell counts for the unit of the first
+# register, macro or port that its output reaches, named by the first two levels of its name.
+set unit_names {
+    u_gather_walker "gather walker" u_realigner realigner u_icrc ICRC u_staging staging
+    u_context_table "context table" u_header_builder "header builder" u_request_queue "request queue"
+    u_config_memory "configuration memory" u_intake intake u_segmenter segmenter u_output output
+    u_reg_port "register port" u_tap TAP u_mbist "memory BIST"
+}
+proc unit_of_register {name} {
+    foreach part [lrange [split $name .] 0 1] {
+        if {[dict exists $::unit_names $part]} { return [dict get $::unit_names $part] }
+    }
+    return "top level"
+}
+proc first_unit {inst} {
+    set pending [list $inst]
+    set seen [dict create $inst 1]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} { return ports }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set next [$load getInst]
+                set master [$next getMaster]
+                if {[$master isBlock] || [$master isSequential]} { return [unit_of_register [$next getName]] }
+                if {![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return "no load"
+}
+set slvt_units {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+    dict incr slvt_units [first_unit $inst]
+}
+foreach unit [lsort [dict keys $slvt_units]] {
+    set count [dict get $slvt_units $unit]
+    puts [format "INFO %-28s %-22s %5d cells, %4.1f%% of SLVT cells" "SLVT by unit" $unit $count \
+        [expr {100.0 * $count / max($slvt_cells, 1)}]]
+}
+
 finish
