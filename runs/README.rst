@@ -279,3 +279,13 @@ release 1.4's fix uses are crossed and the nets that it routed again drawn in ye
      - 0
      - 0 (router); DRC deck clean
      - 11,016.0 cells, 103 spares used, none added; die 44,911
+   * - r26, first synthesis and layout at 800 ps (release 1.5)
+     - ac38be5
+     - GDS and views; sign-off stopped in its faults check, every finished check passing;
+       own checks pass
+     - +40.6 (sign-off); -86.7 at placement before repair
+     - 0
+     - +3.6 (FF)
+     - 0 (265 gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,166 cells; die 44,911
