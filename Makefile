@@ -15,7 +15,7 @@ $(if $(CORE_PERIOD_NS),,$(error no core clock period in design.json))
 all: flow-gds views
 
 # SIGN-OFF
-.PHONY: signoff release signoff-ci bench path-report count-cells scan-enable
+.PHONY: signoff release signoff-ci bench path-report port-slack count-cells scan-enable
 # The sign-off command and the project's own checks all run, and the target fails if any
 # of them failed. RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 # after a change that moves them. The release target adds the command's release bars, under
@@ -34,6 +34,7 @@ signoff: flow-gds views
 	$(SUB_MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || echo signoff >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) path-report || echo path-report >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) port-slack || echo port-slack >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) count-cells || echo count-cells >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "FAILED: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
@@ -77,6 +78,24 @@ failing-units: $(FLOW_BUILD)/3_3_place.odb
 	    scripts/report_failing_units.tcl > $(UNITS_LOG) 2>&1; \
 	    status=$$?; grep -E '^(layout|count|unit|  register|FAIL)' $(UNITS_LOG); \
 	    [ $$status -eq 0 ] && grep -q '^FAILING UNITS DONE' $(UNITS_LOG)
+
+# PORT SLACK BY GROUP
+# The worst setup and hold slack from and to each port group in func, at SS and FF on the
+# sign-off command's own parasitics, with the constraints' port delays.
+PORT_SLACK_CORNERS = SS FF
+
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(OWN_BUILD)/ports
+	@failed=0; \
+	for corner in $(PORT_SLACK_CORNERS); do \
+	    SIGNOFF_DEF=$(FLOW_BUILD)/6_final.def SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef MODE=func CORNER=$$corner \
+	        PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/report_port_slack.tcl \
+	        > $(OWN_BUILD)/ports/func_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(port|FAIL)' $(OWN_BUILD)/ports/func_$$corner.log; \
+	    grep -q '^PORT SLACK DONE' $(OWN_BUILD)/ports/func_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
 
 # SCAN ENABLE PATHS
 # scan_en to every SE pin of the scan flops and clock gates in the scan_enable mode, at SS and
