@@ -473,3 +473,45 @@ named by their ``+test`` argument.
      - The registers take the Q of ``u_qpc_ram.read_data[127]`` from the inverter that
        already makes it for the write-back, as M's take bit 126.
      - equivalence and the comparison with the RTL in run r23
+   * - 59
+     - Release 1.5's outline stays at 43,774 um\ :sup:`2` of core and utilization at RTL
+       freeze must stay at 46% within one point. Release 1.3 filled 45.9%, so about
+       480 um\ :sup:`2` (5.5% of the cell area) was left. A synthesis that upsized some 200
+       failing cones at 800 ps, or an added 512-bit stage (about 170 um\ :sup:`2`), would
+       break the floorplan check in CI from the first landing.
+     - serious
+     - The outline and the 46% stay. Timing is won by structure (RTL at the cause of each
+       failing class), placement and threshold voltage before cell size, and the plan's
+       section Speed grade 1.25 GHz derives the area.
+     - the floorplan check in CI (46.0% in runs r26 and r27)
+   * - 60
+     - The BIST and reset benches ran ``clk`` at a fixed 941 ps and took no period, so BIST
+       "at core speed" would have been shown at 1.0625 GHz on the 800 ps netlist.
+     - moderate
+     - Both benches take ``+period_ns``, which make passes from the design's core period,
+       and stop without it. No check was taken out of them.
+     - BIST through the TAP and the reset check on the final netlist at 800 ps (runs r26
+       and r27)
+   * - 61
+     - Scaling the port delays with the period (to 50%, 45% and 40% of 800 ps) would cut
+       the specification's 470, 423 and 376 ps by 56 to 70 ps and ease the block's side of
+       every port. Kept in ps, the ``rdreq_*`` outputs read about -27 ps on release 1.3's
+       layout with the period alone moved.
+     - moderate
+     - The delays stay in ps. The plan's port budget table gives what the block keeps at
+       each group, and the registers that drive ``req_ready`` and ``rdreq_*`` stand under
+       their pins.
+     - the sign-off's port budgets at SS in every core mode (runs r26 and r27)
+   * - 62
+     - The host latency bound was stated three ways: under about 60 cycles in the plan's
+       section Rate, up to 64 cycles in the interface note, and 48 in the workload run.
+       Derived from the RTL, a reservation lasts the host latency plus 67 cycles, and at
+       exactly 64 cycles every second packet's first beat misses the read-ahead buffer's
+       fill and loses a bank cycle, so the rate is 66.5 cycles. At 1.25 GHz a host fixed in
+       ns takes 17.6% more cycles.
+     - moderate
+     - The bound is 63 cycles, stated once in the section Rate and the same in the
+       interface note, with 50.4 ns at 1.25 GHz against 59.3 ns at 1.0625 GHz.
+     - the workload run (48 cycles); a sweep of the host latency from 2 to 80 cycles on a
+       copy of the bench, outside the repository, since the locked bench fixes the latency
+       at 48 and no project check can fail at the bound

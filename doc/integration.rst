@@ -12,10 +12,15 @@ Neighbours
 The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRITE every
 66 cycles, only when both neighbours on the data path keep up:
 
-* The host DMA engine must return the first beat of each read at most 64 ``clk`` cycles
-  after the block issues it on ``rdreq_*``. Staging holds 128 beats (8 KB), which covers
-  that latency at full rate and no more. A longer latency lowers the rate but never
-  loses data.
+* The host DMA engine must return the first beat of each read at most 63 ``clk`` cycles
+  after the block issues it on ``rdreq_*``, which is 50.4 ns at 1.25 GHz against 59.3 ns at
+  1.0625 GHz. Staging holds 128 beats (8 KB), which covers that latency at full rate and no
+  more. A longer latency lowers the rate (interface note, section Rate and latency) but
+  never loses data. The bound is fixed in cycles, so a host whose latency is fixed in
+  nanoseconds must be checked again at this grade: one that takes 59.3 ns takes 75 cycles
+  at 1.25 GHz, and the block then sends a packet every 71 cycles (56.8 ns). Releases 1.0
+  to 1.4 have the same bound in cycles, which their notes gave as 64. At 64 cycles the
+  block sends a packet every 66.5 cycles.
 * The MAC transmit pipeline must hold ``pkt_tready`` high. The rate falls while it is
   low.
 
@@ -38,11 +43,12 @@ reset or held by memory BIST.
 Port budgets
 ------------
 
-Each port's external delay is the part of the ``clk`` period (941.176 ps) that the
-neighbour uses, in both directions of an interface. We count it from the mean clock
-arrival at the block's own registers, so the chip's clock tree must deliver ``clk`` to
-the block's pin early by the block's insertion delay (below), and the Liberty views carry
-that latency in their arcs. Every input is taken to be driven by a BUFx2_ASAP7_75t_L and
+Each port's external delay is the part of the ``clk`` period (800 ps) that the neighbour
+uses, in both directions of an interface. The delays are release 1.4's in picoseconds,
+so at 1.25 GHz the block keeps 141 ps less of every core-clock port's cycle. We count
+them from the mean clock arrival at the block's own registers, so the chip's clock tree
+must deliver ``clk`` to the block's pin early by the block's insertion delay (below), and
+the Liberty views carry that latency in their arcs. Every input is taken to be driven by a BUFx2_ASAP7_75t_L and
 every output to load 10 fF. Every port has its own buffer at the pin.
 
 .. list-table::
@@ -53,45 +59,55 @@ every output to load 10 fF. Every port has its own buffer at the pin.
      - ports
      - external delay
      - clock
+     - block keeps
    * - work requests
      - north
      - ``req_*``
      - 470 ps
      - ``clk``
+     - 330 ps
    * - host read requests
      - north
      - ``rdreq_*``
      - 423 ps
      - ``clk``
+     - 377 ps
    * - payload
      - north
      - ``pld_*``
      - 376 ps
      - ``clk``
+     - 424 ps
    * - packets
      - south
      - ``pkt_*``
      - 376 ps
      - ``clk``
+     - 424 ps
    * - register port
      - west
      - ``reg_*``
      - 5 ns
      - ``reg_clk``
+     - 5 ns
    * - TAP
      - west
      - ``tms``, ``tdi``, ``trst_n``, ``tdo``
      - 20 ns (``tdo`` from the falling edge)
      - ``tck``
+     - 20 ns
    * - scan
      - west
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 5 ns in shift, 470 ps otherwise
+     - 5 ns in shift, 400 ps (half the core period) otherwise
      - ``clk``
+     - 5 ns in shift, 400 ps otherwise
 
-In shift every timed port takes 5 ns, half the 10 ns shift period. ``rst_n``,
-``reg_rst_n`` and ``trst_n`` are asynchronous, and the SDC of each mode bounds their paths
-into the block.
+The block's own registers, uncertainty and clock derates take about 100 ps of what an
+input keeps and about 155 ps of what an output keeps at SS. The plan's section Speed grade
+1.25 GHz gives the budget for each port. In shift every timed port takes 5 ns, half the
+10 ns shift period. ``rst_n``, ``reg_rst_n`` and ``trst_n`` are asynchronous, and the SDC
+of each mode bounds their paths into the block.
 
 Clocks and resets
 -----------------
@@ -103,7 +119,7 @@ Clocks and resets
      - period
      - insertion delay at SS, TT, FF
    * - ``clk``
-     - 941.176 ps
+     - 800 ps (941.176 ps in releases 1.0 to 1.4)
      - 508 to 545, 440 to 468, 401 to 427 ps
    * - ``reg_clk``
      - 10 ns
@@ -158,11 +174,12 @@ against it. The file is one record per line:
 
 For the timing views, the modes are ``func`` (operation), ``shift`` (scan shift at
 100 MHz), ``capture`` (scan capture at speed), ``mbist`` (memory BIST at core speed) and
-``tap`` (TAP access). Each has its own SDC among the views. Sign-off also times a
-check-only mode, ``scan_enable``, which is ``shift`` with ``scan_en`` left free, so that
-the path from the ``scan_en`` pin to every scan flop and clock gate is timed against
-half the shift period. The chip's own ``scan_en`` distribution must leave the block's pin
-within 5 ns of the shift clock's rising edge.
+``tap`` (TAP access). Sign-off also times a check-only mode, ``scan_enable``, which is
+``shift`` with ``scan_en`` left free, so that the path from the ``scan_en`` pin to every
+scan flop and clock gate is timed against half the shift period. Each of the six has its
+own SDC among the views, ``scan_enable``'s from release 1.5 on, so the chip can time its
+own ``scan_en`` distribution into the block in the same way. That distribution must
+leave the block's pin within 5 ns of the shift clock's rising edge.
 
 Spare cells
 -----------
@@ -214,9 +231,11 @@ The block's own supply grid runs from the M1 and M2 rails through M5, M6 and M7 
 the M8 and M9 straps, which the chip's bumps feed. The static drop figures assume bumps
 in a 50 um checkerboard over the block, VDD and VSS alternating, the first centre a VDD
 bump 25 um in from the south-west corner of the core, each rail fed on the M9 straps under
-its bumps. With that feed the block drops 1.70% on VDD and 1.60% on VSS at its measured
-heaviest load (run r20), against 2.4% for its share of the 3% limit at 1.25 times that
-load. The drop of the chip's grid above the bumps adds to these.
+its bumps. With that feed release 1.4 drops 1.70% on VDD and 1.60% on VSS at its measured
+heaviest load (run r23), against 2.4% for its share of the 3% limit at 1.25 times that
+load. At 1.25 GHz the load grows by about 12%, and we estimate 1.9 to 2.0% on VDD and 1.8
+to 1.9% on VSS with the grid unchanged, until release 1.5's routed sign-off gives its
+figures. The drop of the chip's grid above the bumps adds to these.
 
 Figures that are estimates
 --------------------------
@@ -224,10 +243,13 @@ Figures that are estimates
 The SRAM macros have typical-only Liberty models, which sign-off derates by 10% at every
 corner. Every figure that rests on them is an estimate:
 
-* timing of paths that start or end at a macro (the worst is 185 ps of setup slack into a
-  macro and 537 ps out of one, func at SS, run r20);
-* the power figure, 104.0 mW at the workload (run r20), of which 69.0 mW is the macros'
-  own Liberty power;
+* timing of paths that start or end at a macro (in release 1.3 the worst was 185 ps of
+  setup slack into a macro and 537 ps out of one, func at SS, run r20);
+* the power figure. Release 1.4 draws 104.07 mW at the workload at TT and 1.0625 GHz (run
+  r23), of which 39.0 mW is the macros' own Liberty power and 30.0 mW the 3 mW that
+  sign-off charges each macro. At 1.25 GHz we estimate 116.9 mW (93.5 mW per GHz), since
+  the dynamic part, 72.7 mW, grows with the clock and the leakage and the 3 mW a macro do
+  not. The routed sign-off figure of release 1.5 replaces this estimate;
 * the static drop figures, which charge each macro its Liberty power plus 3 mW.
 
 Views
@@ -262,7 +284,7 @@ description and the abstract's routing obstructions differ between releases.
      - SS, TT, FF
    * - ``caledonia_seg_func.sdc`` and the other modes
      - the constraints of each mode, written from the layout
-     - ``func``, ``shift``, ``capture``, ``mbist``, ``tap``
+     - ``func``, ``shift``, ``capture``, ``mbist``, ``tap``, ``scan_enable``
    * - ``caledonia_seg_pins.txt``
      - the pin order: every pin with its edge, its offset from the die's south-west corner
        and its layer

@@ -17,8 +17,9 @@ Conventions
   ``tkeep`` bit ``i`` marks byte ``i``.
 * Multi-byte fields of a packet are big-endian (network order), except the ICRC.
 * Bit fields of requests and memory entries are given as ``[high:low]`` of the word.
-* ``clk`` is the core clock, 941.176 ps (1.0625 GHz). ``reg_clk`` is 10 ns and ``tck``
-  40 ns. The three are asynchronous to each other.
+* ``clk`` is the core clock, 800 ps (1.25 GHz) from release 1.5 and 941.176 ps
+  (1.0625 GHz) in releases 1.0 to 1.4. Every figure given in cycles holds at both.
+  ``reg_clk`` is 10 ns and ``tck`` 40 ns. The three are asynchronous to each other.
 
 Ports
 -----
@@ -430,8 +431,11 @@ Rate and latency
 
 * Back-to-back 4,096-byte IPv6 RDMA WRITEs at a path MTU of 4,096 bytes leave one
   packet (4,176 bytes, 66 beats) every 66 cycles, with no idle cycle on ``pkt_*``,
-  while ``pkt_tready`` is high and the host returns the first beat of a read at most
-  64 cycles after the read is issued.
+  while ``pkt_tready`` is high and the host returns the first beat of every read at most
+  63 cycles after the read is issued (50.4 ns at 1.25 GHz). The count is the number of
+  ``clk`` edges from the one that takes the read on ``rdreq_*`` to the one that takes its
+  first beat on ``pld_*``. At 64 cycles the rate is 66.5 cycles a packet, and from 65
+  cycles on it is ``66 + (L - 65) / 2`` cycles a packet at a latency of ``L`` cycles.
 * Without contention (``pkt_tready`` high and no other packet queued ahead), every byte
   of a payload beat leaves on ``pkt_*`` at most 10 cycles after the beat was accepted on
   ``pld_*``. The count is the number of ``clk`` edges from the one that accepts the beat
@@ -655,9 +659,9 @@ In step 2 TDO gives the captured 0b0001. Step 3 shifts in start 1 and mask 0x3FF
 (MBIST_CTRL 0x7FF), and TDO gives the value MBIST_CTRL held before. The run starts on the
 rising edge that leaves Update-DR. It ends within the run time given above, and done
 then needs two ``tck`` cycles to reach MBIST_STATUS. The wait of 100 ``tck`` cycles (4 us,
-or 4,250 ``clk`` cycles) covers this with margin, and MBIST_STATUS is captured 113 ``tck``
-cycles after the start. With a slower ``clk`` the wait must still cover the run time. A
-pattern can instead repeat step 6 until done reads 1.
+or 5,000 ``clk`` cycles at 800 ps) covers this with margin, and MBIST_STATUS is captured
+113 ``tck`` cycles after the start. With a slower ``clk`` the wait must still cover the
+run time. A pattern can instead repeat step 6 until done reads 1.
 
 .. list-table:: MBIST_STATUS results, TDO in the twelve shift cycles of step 6
    :header-rows: 1
@@ -807,8 +811,8 @@ Capture
 
 In the capture cycle ``scan_en`` is 0 and the clock gates follow their functional
 enables. One clock pulses: ``clk``, ``reg_clk`` or ``tck``. ``clk`` can pulse twice,
-941.176 ps apart, to launch and capture at speed. Paths between the three clocks are
-timed for setup only and have no hold check, so two clocks must not pulse in the same
+one core period apart, to launch and capture at speed. Paths between the three clocks
+are timed for setup only and have no hold check, so two clocks must not pulse in the same
 capture cycle. ``scan_en`` changes like ``scan_in``, within 5 ns after a rising edge, so
 the first capture pulse comes at least one shift period after the last shift pulse.
 

@@ -83,9 +83,9 @@ an older context of the same queue pair still has packets to cut. Descriptors an
 jobs leave the segmenter in one order, so the next message of a queue pair may be cut
 as soon as the previous one has handed over its last packet. Waiting for the older
 context to be freed instead would delay the next message's reads by the header
-builder's lag and miss the rate at a host latency of 64 cycles. A context is freed only when the
-header builder has taken its last descriptor and the gather walker has issued its last
-host read. Until then, intake holds a gather-entry write to any entry that the message
+builder's lag and miss the rate at the host latency bound (section Rate). A context is
+freed only when the header builder has taken its last descriptor and the gather walker
+has issued its last host read. Until then, intake holds a gather-entry write to any entry that the message
 still has ahead of it, so a rewritten entry can never reach a message in flight.
 
 The segmenter reads, updates and writes back a context's state over three cycles. A
@@ -110,16 +110,56 @@ every 66 cycles therefore leaves no idle beat on ``pkt_*``, and the header build
 have the next header ready when the last beat of a packet leaves. The payload of such a
 packet is 64 beats on ``pld_*``, so the input runs at 64/66 of its peak.
 
-Staging holds 128 beats (8 KB). A packet's 64 slots are reserved when its first read is
-issued and freed as its beats move into the read-ahead buffer, so a reservation lasts
-the host latency, plus 66 cycles of draining, plus a few cycles of pipeline. At one
-packet every 66 cycles two reservations overlap while the host latency is under about
-60 cycles, which covers the 48 cycles of the workload run. Gather pieces cost nothing on
-``pld_*``, because the reads of one packet return as one packed stream.
+Staging holds 128 beats (8 KB), the payload of two such packets. The gather walker
+reserves a packet's 64 slots before it issues the packet's first read, and a slot comes back
+to it when its beat leaves the input register or a bank for the read-ahead buffer or the
+realigner. Gather pieces cost nothing on ``pld_*``, because the reads of one packet return
+as one packed stream. When the payload runs straight through to the realigner, a
+reservation lasts ``L + 67`` cycles at a host latency of ``L`` cycles:
+
+.. list-table:: One reservation
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - reservation
+     - first read taken on ``rdreq_*``
+     - 2
+   * - read taken
+     - first beat taken on ``pld_*``
+     - ``L``
+   * - first beat
+     - last beat
+     - 63
+   * - last beat taken
+     - last beat out of the input register
+     - 1
+   * - slot freed
+     - slot seen by the walker
+     - 1
+
+A packet's reservation waits until the packet two ahead of it has returned its last slot,
+and at one packet every 66 cycles it is due 132 cycles after that packet's own. The rate
+therefore holds while ``L + 67`` is at most 132, that is for ``L`` up to 65. Each cycle of
+latency beyond 65 costs half a cycle a packet.
+
+The rate also misses at exactly 64 cycles. There the first beat of every second packet
+arrives while the read data of the packet before it is still landing in the read-ahead
+buffer, whose entries share one fill bus, so the beat goes into its bank and is read back.
+That read meets the write of the beat two behind it in the same bank and waits a cycle,
+the beat reaches the realigner one cycle late, and the rate is 66.5 cycles a packet. The
+bound is therefore 63 cycles, the largest latency at which the rate holds at every shorter
+one as well. The workload run uses 48. We checked the bound by running the workload in a
+copy of the bench with its host latency changed, since the bench fixes it at 48. It gave
+66.00 cycles a packet at every latency from 2 to 63 and at 65 (seed 1, and seeds 2 to 5
+from 30 cycles up), 66.50 at 64 and 66, and 73.50 at 80. The clock period does not enter,
+and at 941 ps the figures at 63, 64 and 65 cycles are the same.
 
 Each staging bank is single-port. Beat ``n`` goes to bank ``n mod 2``, so a write and a
 read meet different banks in steady state. When they meet one bank, the write wins and
-the read waits a cycle, and the read-ahead buffer absorbs the lost cycle.
+the read waits a cycle, and the read-ahead buffer absorbs the lost cycle whenever it holds
+a beat ahead of the realigner (not so at 64 cycles of host latency, above).
 
 Latency
 -------
@@ -665,6 +705,9 @@ timed from its port in the check-only mode ``scan_enable`` (see Modes).
 
 Release 1.4 is a metal-only fix on release 1.3's routed database: periodic AckReq, below.
 
+Release 1.5 is a new full-layer spin at 1.25 GHz, with release 1.4's function written into
+the RTL (section Speed grade 1.25 GHz).
+
 Periodic AckReq
 ---------------
 
@@ -877,3 +920,377 @@ position lies up to 53 um from a flop, an inverter or an AO22 at the north-west 
 beside clusters 1, 3 and 2, 3, and up to 105 um from a delay cell in the north-east, so a
 later hold fix there has no delay cell in reach and must take its delay from routing or
 from cells further away.
+
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.5 is the block's faster grade. ``clk`` runs at 800 ps (1.25 GHz) at SS, 0.63 V
+and 100 C, with the same 28 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation. It is a full-layer spin (synthesis, placement, spares, clock tree and routing)
+in the outline and floorplan of releases 1.0 to 1.4, with release 1.4's periodic AckReq
+written into the RTL. ``reg_clk``, ``tck`` and scan shift keep their periods. The port
+delays stay the specification's in picoseconds, because they stand for the neighbours'
+own paths, so the block keeps less of the cycle at its ports. The rate and the payload
+latency stay in cycles. One 4,096-byte packet every 66 cycles is one every 52.8 ns,
+against 62.1 ns at 1.0625 GHz, and 10 cycles of latency are 8.0 ns. The netlist must
+still fill 46% of the core within one point, so timing comes from logic structure,
+placement and threshold voltage before cell size.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The registers are SDFHx1_ASAP7_75t_L. At SS their Liberty gives 77.5 ps from clock to QN
+at a 40 ps clock slew and 2.88 fF of load (about three gate inputs and their wire), and
+25 ps of setup at 40 ps slews, the worst of the cell's setup tables. The tree is built with
+50 ps of skew as its target, and the project's skew check holds 80 ps. The first layout at
+800 ps measured 36.5 ps at SS, with insertion delays from 435.2 to 471.7 ps. The derates
+act on the clock branches that the two registers do not share, so a pair that parts at the
+root of the tree loses 5% of the 453 ps mean insertion on each side.
+
+.. list-table:: Register to register at SS, ps
+   :header-rows: 1
+
+   * - item
+     - 941.176 ps
+     - 800 ps
+   * - period
+     - 941.2
+     - 800.0
+   * - clock to QN, 77.5 ps late by 5%
+     - 81.4
+     - 81.4
+   * - setup
+     - 25.0
+     - 25.0
+   * - setup uncertainty
+     - 28.0
+     - 28.0
+   * - skew, first layout at 800 ps
+     - 36.5
+     - 36.5
+   * - derates on unshared clock branches, 2 x 5% of 453 ps
+     - 45.3
+     - 45.3
+   * - left for logic and wire, late by 5%
+     - 725.0
+     - 583.8
+   * - the same before the derate
+     - 690.4
+     - 556.0
+
+That is about 10 levels of simple gates with their wire at SS, against 12 at 941 ps. A
+pair on one clock leaf keeps the derate and most of the skew, about 80 ps more. None of
+the fixed items depends on the period, so the whole 141 ps comes out of the logic.
+
+Hold is checked at FF and does not depend on the period. The same flop gives 37.5 ps from
+clock to QN at a 20 ps clock slew, taken early by 5%, and needs 5.6 ps of hold. The first
+layout at 800 ps measured 26.2 ps of skew at FF, with a mean insertion of 361 ps.
+
+.. list-table:: Register to register at FF, ps
+   :header-rows: 1
+
+   * - item
+     - registers on one leaf
+     - registers parting at the root
+   * - clock to QN, 37.5 ps early by 5%
+     - 35.6
+     - 35.6
+   * - hold of the D pin
+     - -5.6
+     - -5.6
+   * - hold uncertainty
+     - -8.0
+     - -8.0
+   * - the flow's hold margin
+     - -3.5
+     - -3.5
+   * - skew, first layout at 800 ps
+     -
+     - -26.2
+   * - derates on unshared clock branches, 2 x 5% of 361 ps
+     -
+     - -36.1
+   * - slack with no logic between them
+     - 18.5
+     - -43.8
+
+A path between neighbours on one leaf, such as a scan segment, therefore needs no hold
+buffer. A pair that parts at the root needs about 44 ps of logic or wire between them,
+which the routed hold repair adds where the path has less.
+
+Macro paths are estimates, because the SRAMs have typical-only Liberty: 218 ps from clock
+to output and 50 ps of setup, both taken 10% worse. Their clock pins hang on the register
+tree, so they take the same skew and derates as a register.
+
+.. list-table:: Macro paths at SS, ps (estimates)
+   :header-rows: 1
+
+   * - path
+     - taken by the registers, the macro and the margins
+     - left at 941.176 ps
+     - left at 800 ps
+   * - flop through the collar mux into a macro
+     - 81.4 + 55.0 + 28.0 + 36.5 + 45.3 = 246.2
+     - 695.0
+     - 553.8
+   * - macro output to its register
+     - 239.8 + 25.0 + 28.0 + 36.5 + 45.3 = 374.6
+     - 566.6
+     - 425.4
+
+Release 1.3's worst macro paths had 185 ps of setup slack into a macro and 537 ps out of
+one at 941 ps (run r20), which is about 44 ps and 396 ps at 800 ps on the same wires. The
+path into a macro is the one to watch.
+
+Ports
+~~~~~
+
+Each port delay counts from the mean clock arrival at the block's registers, as the
+sign-off's port budgets do. The timer takes that reference arrival late and the port
+register's own arrival early, with no common path to credit between them, so a port path
+loses the derate of the whole insertion on both sides (45 ps at SS), as well as the
+register's own offset from the mean. An input then keeps the rest of the period less the
+register's setup, the uncertainty and the derates (98 ps). An output keeps it less the
+clock to QN of the register that drives it, the uncertainty and the derates (155 ps).
+
+.. list-table:: Port budgets at SS, ps
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - block keeps, 941.176 ps
+     - block keeps, 800 ps
+     - left for the pin buffer, wire and logic, 941.176 ps
+     - the same, 800 ps
+   * - ``req_valid``, ``req_data`` in
+     - 470
+     - 471.2
+     - 330.0
+     - 372.8
+     - 231.7
+   * - ``req_ready`` out
+     - 470
+     - 471.2
+     - 330.0
+     - 316.5
+     - 175.3
+   * - ``rdreq_*`` out
+     - 423
+     - 518.2
+     - 377.0
+     - 363.5
+     - 222.3
+   * - ``rdreq_ready`` in
+     - 423
+     - 518.2
+     - 377.0
+     - 419.8
+     - 278.7
+   * - ``pld_*`` in
+     - 376
+     - 565.2
+     - 424.0
+     - 466.8
+     - 325.7
+   * - ``pld_tready`` out
+     - 376
+     - 565.2
+     - 424.0
+     - 410.5
+     - 269.3
+   * - ``pkt_*`` out
+     - 376
+     - 565.2
+     - 424.0
+     - 410.5
+     - 269.3
+   * - ``pkt_tready`` in
+     - 376
+     - 565.2
+     - 424.0
+     - 466.8
+     - 325.7
+   * - ``scan_in`` outside shift
+     - 470, then 400
+     - 471.2
+     - 400.0
+     - 372.8
+     - 301.7
+   * - ``scan_out`` outside shift
+     - 470, then 400
+     - 471.2
+     - 400.0
+     - 316.5
+     - 245.3
+
+The scan ports outside shift take half the core period, so their delay moves with it. The
+register port (5 ns of ``reg_clk``), the TAP (20 ns of ``tck``) and every port in shift
+(5 ns of the 10 ns shift clock) keep their budgets. ``req_ready`` and the ``rdreq_*``
+outputs keep the least, so the registers that drive them must stand under their pins on
+the north edge, with nothing but the pin buffer after them.
+
+Pipeline
+~~~~~~~~
+
+The payload latency stays at most 10 cycles, of which release 1.4 spends 9 (section
+Latency), and the rate stays one 4,096-byte packet every 66 cycles. One cycle of latency
+is left for the realigner, the ICRC and staging together. No unit takes it yet. In the
+first placement at 800 ps none of the three had a failing setup end, so we add a stage only
+if the layout at 800 ps needs one, in the unit that fails, with the run that shows it.
+
+An added stage has these effects:
+
+* Latency. Any stage on the payload path makes it 10 cycles, the limit, and leaves none
+  for a later change.
+* Staging reservation. A stage in the realigner or the ICRC, or a register between the
+  read-ahead buffer and the realigner, lies after the point where a beat's slot is freed.
+  A reservation still lasts ``L + 67`` cycles and the host latency bound stays 63 cycles.
+  A register on the returned slot (``stage_slot_free``, from staging in the datapath to the
+  gather walker in the control region) would lengthen every reservation to ``L + 68`` and
+  take a cycle off the bound, so the slot is returned from one register as now.
+* Back-pressure. The output holds one register and one skid register. Its ready to the
+  ICRC is the skid register's empty flag, and the ICRC's ``advance`` (that ready, unless
+  the ICRC sends an extra beat for a full last beat) holds the ICRC's delay line, its CRC
+  path and the realigner in the same cycle. When ``pkt_tready`` falls, the beat on its way
+  goes into the skid register, and from the next cycle every stage holds. One skid entry
+  therefore covers any depth behind it, as long as each added stage is enabled by
+  ``advance``. A free-running stage would need a further skid entry. The cost lies on
+  ``advance`` itself, which already enables the clock gates of the five delay-line stages
+  and the realigner, and gains two more gates of 256 bits with each stage.
+
+Host side
+~~~~~~~~~
+
+Staging stays at 128 beats, so the host latency bound stays 63 cycles (section Rate). A
+host whose latency is fixed in nanoseconds takes 17.6% more cycles at the faster clock.
+
+.. list-table:: Host latency at both grades
+   :header-rows: 1
+
+   * - item
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - bound on the host latency
+     - 63 cycles, 59.3 ns
+     - 63 cycles, 50.4 ns
+   * - the workload run's host latency
+     - 48 cycles, 45.2 ns
+     - 48 cycles, 38.4 ns
+   * - a host that returns its first beat in 45.2 ns
+     - 48 cycles
+     - 57 cycles, within the bound
+   * - a host that returns its first beat in 59.3 ns
+     - 63 cycles
+     - 75 cycles, 71 cycles a packet (56.8 ns)
+
+A host that met the bound at 1.0625 GHz with no margin therefore costs the faster grade
+its rate, though its packets still leave sooner than at 1.0625 GHz.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 drew 104.07 mW at the workload at TT and 1.0625 GHz (run r23). From the
+sign-off's power per instance, 72.7 mW of it is dynamic and scales with the clock, while
+leakage and the fixed 3 mW that sign-off charges each macro do not. With release 1.4's
+netlist and the workload's activity per cycle, 1.25 GHz gives the estimates below.
+
+.. list-table:: Power at the workload, TT, mW (estimate at 1.25 GHz)
+   :header-rows: 1
+
+   * - part
+     - release 1.4, 1.0625 GHz
+     - 1.25 GHz
+   * - cells, internal and switching
+     - 34.94
+     - 41.10
+   * - macros, internal and switching from their Liberty
+     - 37.75
+     - 44.41
+   * - leakage (cells 0.09, macros 1.29)
+     - 1.38
+     - 1.38
+   * - 3 mW charged to each of the ten macros
+     - 30.00
+     - 30.00
+   * - total
+     - 104.07
+     - 116.89
+   * - per GHz
+     - 97.9
+     - 93.5
+
+The leakage is release 1.4's, at 0.9% SLVT cells. Every SLVT cell that the spin adds
+raises it.
+
+Static drop is linear in current, and the IR check uses the same power per instance. With
+the grid unchanged, the drop of release 1.4 (1.70% on VDD and 1.60% on VSS, run r23)
+grows by the load, 12.3% for the block as a whole. A point whose current is all logic
+grows by the full 17.6%, and the request-queue regfiles, the densest load, by 11.4%.
+
+.. list-table:: Static IR drop at the heaviest load (estimate at 1.25 GHz)
+   :header-rows: 1
+
+   * - rail
+     - release 1.4, 1.0625 GHz
+     - 1.25 GHz, by the whole load
+     - 1.25 GHz, all logic
+     - limit
+   * - VDD
+     - 1.70%
+     - 1.91%
+     - 2.00%
+     - 2.4%
+   * - VSS
+     - 1.60%
+     - 1.80%
+     - 1.88%
+     - 2.4%
+
+Even the worst case keeps 0.40 points of margin, so the grid stays as it is. Should the
+routed figure leave under 0.3 points, the change stays on M5 to M7 over the region of the
+worst drop (straps at a finer pitch there), and the bumps and the M8 and M9 straps stay.
+These are estimates from release 1.4's netlist and the macros' typical models, and the
+routed sign-off figures of release 1.5 replace them.
+
+Crossings and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every constraint that follows from the core period was derived again, and each keeps its
+written reason in its SDC file.
+
+.. list-table:: Constraints that follow from the core period, ps
+   :header-rows: 1
+
+   * - constraint
+     - 941.176 ps
+     - 800 ps
+     - reason
+   * - ``clk`` to and from ``reg_clk`` and ``tck``, maximum delay without clock latency,
+       no hold check (``clocks.sdc``)
+     - 941
+     - 800
+     - one core period, since every crossing passes a two-flop synchronizer or is held
+       data qualified by one
+   * - ``rst_n`` to its synchronizer, no hold check (``host.sdc``)
+     - 941
+     - 800
+     - one core period to the first stage of a three-stage synchronizer
+   * - ``trst_n`` to its synchronizer on ``clk`` (``test_access.sdc``)
+     - 20,941
+     - 20,800
+     - the 20 ns TAP budget plus one core period
+   * - ``scan_in`` and ``scan_out`` outside shift (``scan_idle.sdc``, and the sign-off's
+       port budgets)
+     - 470
+     - 400
+     - half the core period, so every end stays timed while the ports carry nothing
+
+The rest do not follow from the core period and stay as they are: ``trst_n`` to the
+``tdo`` flop (one ``tck`` period, 40 ns, and one shift period in shift), the TAP ports
+(20 ns), the register port (5 ns) and every port in shift (5 ns). The BIST has no exception
+of its own, because ``mbist`` times the core clock with the collar selects held by case
+analysis. The clock gates' enables are timed by the gates' own setup checks against the
+core clock. The port budgets count from the register nearest the mean clock arrival,
+which the sign-off's helper finds on each layout, so they hold no number of their own. We
+read every SDC and found no value derived from 941 ps left.
