@@ -1130,6 +1130,100 @@ register port (5 ns of ``reg_clk``), the TAP (20 ns of ``tck``) and every port i
 outputs keep the least, so the registers that drive them must stand under their pins on
 the north edge, with nothing but the pin buffer after them.
 
+Failing paths and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized and placed release 1.4's function at 800 ps with the flow unchanged (run
+r26) and listed every setup end that failed at placement, before the clock tree and its
+timing repair, in func at SS with ideal clocks and wires estimated from placement (``make
+failing-units``). Synthesis itself estimated a miss of 11 ps. At placement 27 ends failed,
+in four units, and none in the realigner, the ICRC or staging:
+
+.. list-table:: Failing ends at placement, run r26
+   :header-rows: 1
+
+   * - unit and class
+     - ends
+     - worst
+     - cause
+     - fix
+   * - header builder, register to register
+     - 5
+     - -86.7 ps
+     - the IPv4 checksum's 17-bit sums were built as ripples of full-adder cells, about
+       45 ps a bit
+     - RTL: the sums run in byte lanes that meet only in the last one, so no stage
+       carries through more than 11 bits
+   * - request queue, port to register
+     - 3
+     - -53.8 ps
+     - ``req_valid`` (470 ps of input delay) entered the ``stored_count`` adder at its
+       lowest bit
+     - RTL: the count with and without a request is formed ahead, and the request only
+       chooses
+   * - gather walker, register to register
+     - 18
+     - -19.8 ps
+     - the 32-bit sum of the entry offset and the packet's rest lay in the cut cycle, in
+       series with the write-back select
+     - RTL: the end offset is registered at the entry load; the credits kept and spent
+       are formed beside the compare
+   * - configuration memory, register to register
+     - 1
+     - -17.1 ps
+     - the QP context's write-back data were the next PSN plus the packet count, a 24-bit
+       sum from the memory's output register into the collar's data pins
+     - RTL: the PSN written back is registered a cycle ahead in intake
+
+Every fix keeps each port's cycle behaviour, and the locked bench's twelve runs gave
+identical port traces before and after. Intake now loads the QP context collar's data
+register with the last message's PSN during a read, where it held the read word's PSN plus
+the count. The memory ignores data on a read, so nothing at the ports differs. No path was
+left for a floorplan change, so no macro or unit moved. With the four fixes no end fails at
+placement (worst +10.9 ps).
+
+The clock tree stage's timing repair then sizes cells and moves them between LVT and
+SLVT, with the tree's skew, 5% OCV and the uncertainty in. Run r26 reached routing with
+6.0% of its cells in SLVT, and run r27, with the fixes, with 2.2% (1,440 cells). SLVT
+cells count for the unit whose registers they feed (``make check-targets``): the
+realigner 290, the gather walker 251, the configuration memory 194, staging 180, the
+context table 127, the ICRC 119 and the header builder 107, the rest under 50 each. We use
+no useful skew and no blanket swap. Routing starts once the tree stage reads setup at SS
+within about 5% of the period (40 ps). Run r27 read +28.1 ps there and +18.9 ps at global
+route.
+
+Area
+~~~~
+
+The outline is release 1.0's, fixed at RTL freeze by 46% utilization, and the floorplan
+check holds utilization at synthesis to 46% within one point. Synthesis at 800 ps keeps
+its register and adder choices to the timing, so the area barely moves:
+
+.. list-table:: Synthesis, cells and macros over the 43,774 um\ :sup:`2` core
+   :header-rows: 1
+
+   * - run
+     - cells
+     - area with macros
+     - utilization at synthesis
+   * - release 1.4, 941 ps
+     - 53,035
+     - 19,830.2 um\ :sup:`2`
+     - 45.9%
+   * - r26, 800 ps
+     - 52,795
+     - 19,847.6 um\ :sup:`2`
+     - 46.0%
+   * - r27, 800 ps with the RTL fixes
+     - 53,280
+     - 19,877.6 um\ :sup:`2`
+     - 46.0%
+
+The fixes add 88 flops (the checksum lanes, the end offset and the written-back PSN) and
+30 um\ :sup:`2`, against the 480 um\ :sup:`2` that the 47% ceiling leaves. Threshold
+voltage rather than size carries the rest of the timing: the repair moved more cells down
+in size than up.
+
 Pipeline
 ~~~~~~~~
 

@@ -289,3 +289,13 @@ release 1.4's fix uses are crossed and the nets that it routed again drawn in ye
      - 0 (265 gcell edges over the adjusted capacity, with free tracks)
      - 0 (router); DRC deck clean
      - 11,166 cells; die 44,911
+   * - r27, the RTL fixes of r26's failing classes, whole sign-off
+     - e6a9ef0
+     - GDS, views, whole sign-off: SIGNOFF FAIL on ``record`` alone (29 passed, faults 23
+       of 23); own checks pass
+     - +36.6 (sign-off); +10.9 at placement before repair
+     - 0
+     - +2.3 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,049.7 cells; die 44,911
