@@ -273,8 +273,8 @@ clock-skew:
 
 # SPARE CELLS
 # The spare clusters of a layout against the cluster mix, their reach over the rows, and
-# release 1.2's change assigned onto free spares. The log is named after the layout, so that
-# the spare stage's and the final layout's logs stand side by side.
+# release 1.2's and release 1.4's changes assigned onto free spares. The log is named after
+# the layout, so that the spare stage's and the final layout's logs stand side by side.
 SPARES_LOG = $(OWN_BUILD)/spares/$(basename $(notdir $(SIGNOFF_DEF))).log
 
 .PHONY: check-spares
@@ -285,3 +285,18 @@ check-spares:
 	    $(OWN_PINNED) openroad -exit -no_init -threads 1 scripts/check_spares.tcl > $(SPARES_LOG) 2>&1; \
 	    status=$$?; grep -E '^(LAYOUT|PASS|FAIL|INFO|SHARE|USED|FREE|ASSIGN|MOVE|TOTAL|SPARES) ' $(SPARES_LOG); \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SPARES_LOG))" != "SPARES PASS" ]; then grep -q '^SPARES' $(SPARES_LOG) || tail -3 $(SPARES_LOG); exit 1; fi
+
+# SPARE REACH
+# Setup at SS of a path of release 1.2's depth, built from new cells of the spare kinds on a
+# layout and moved through a range of distances, with wires as the flow estimates them. The
+# spare check's reach and feed limits rest on its figures. About seven minutes on 6_final.
+SPARE_REACH_LOG = $(OWN_BUILD)/spare_reach/$(basename $(notdir $(SIGNOFF_DEF))).log
+
+.PHONY: spare-reach
+spare-reach:
+	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }
+	@mkdir -p $(OWN_BUILD)/spare_reach
+	@SIGNOFF_DEF=$(SIGNOFF_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OWN_PINNED) openroad -exit -no_init -threads 2 scripts/spare_reach.tcl > $(SPARE_REACH_LOG) 2>&1; \
+	    status=$$?; grep -E '^(LAYOUT|INPUT|WIRE|PATH|REACH|LONG|FAIL|SPARE REACH) ' $(SPARE_REACH_LOG); \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SPARE_REACH_LOG))" != "SPARE REACH DONE" ]; then grep -q '^SPARE REACH' $(SPARE_REACH_LOG) || tail -3 $(SPARE_REACH_LOG); exit 1; fi

@@ -17,18 +17,27 @@ set cluster_rows {
     {NAND2x1 NAND2x1 NOR2x1 NOR2x1 BUFx2 BUFx2 HB1xp67 HB1xp67 HB3xp67 INVx2 INVx2}
 }
 
+# DELAY ROW
+# Release 1.4's hold fix took every delay cell under the staging macros, where the pld_tdata
+# ends crowd into the channels, and left 90 ends with none in reach, most of the rest beside
+# the request queue's req_data registers. The clusters around the staging and request queue
+# macros get a fifth row of delay cells, as wide as the widest row above.
+set delay_row [concat [lrepeat 8 HB1xp67] [lrepeat 4 HB3xp67]]
+set band_rows [concat $cluster_rows [list $delay_row]]
+
 proc master_of {cell} {
     set master [$::db findMaster ${cell}_ASAP7_75t_L]
     if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_L" }
     return $master
 }
+proc widths_of {rows} {
+    lmap cells $rows { tcl::mathop::+ {*}[lmap cell $cells { um [[master_of $cell] getWidth] }] }
+}
 
-set row_widths [lmap cells $cluster_rows {
-    tcl::mathop::+ {*}[lmap cell $cells { um [[master_of $cell] getWidth] }]
-}]
+# Keep-outs are tested with the taller cluster of the band for every cluster.
 set row_height [um [[master_of INVx2] getHeight]]
-set half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2}]
-set half_height [expr {[llength $cluster_rows] * $row_height / 2}]
+set half_width [expr {[tcl::mathfunc::max {*}[widths_of $band_rows]] / 2}]
+set half_height [expr {[llength $band_rows] * $row_height / 2}]
 
 # CORE, ROWS AND MACROS
 set core [$block getCoreArea]
@@ -57,6 +66,17 @@ foreach inst [$block getInsts] {
         [expr {[um [$box xMax]] + ($pins_west ? $halo : $pin_strip)}] [expr {[um [$box yMax]] + $halo}]]
 }
 
+# STAGING AND REQUEST QUEUE MACROS
+set band_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {\.u_(staging|request_queue)\.} [$inst getName]]} { lappend band_boxes [$inst getBBox] }
+}
+if {![llength $band_boxes]} { error "no staging or request queue macros in the block" }
+set band_x1 [tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box xMin] }]]
+set band_y1 [tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box yMin] }]]
+set band_x2 [tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box xMax] }]]
+set band_y2 [tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box yMax] }]]
+
 proc touched_macros {x y} {
     global macro_boxes half_width half_height
     set touched {}
@@ -78,12 +98,19 @@ set pitch_x [expr {($core_x2 - $core_x) / $columns}]
 set pitch_y [expr {($core_y2 - $core_y) / $rows}]
 puts [format "spares: %d x %d clusters at a pitch of %.2f x %.2f um" $columns $rows $pitch_x $pitch_y]
 
+# The band is every grid point within one pitch of those macros' bounding box, taken
+# before any point moves off a macro.
 set points [dict create]
 set on_macro {}
+set band {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$core_x + ($column + 0.5) * $pitch_x}]
         set y [expr {$core_y + ($row + 0.5) * $pitch_y}]
+        if {$x >= $band_x1 - $pitch_x && $x <= $band_x2 + $pitch_x &&
+            $y >= $band_y1 - $pitch_y && $y <= $band_y2 + $pitch_y} {
+            lappend band "$column $row"
+        }
         if {[llength [touched_macros $x $y]]} {
             lappend on_macro [list $column $row $x $y]
         } else {
@@ -150,9 +177,10 @@ dict for {position point} $points {
     set prefix spare_${column}_${row}
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
     lappend tie_nets $tie_net
-    set bottom_row [expr {round(($y - $core_y) / $row_height - [llength $cluster_rows] / 2.0)}]
+    set rows_here [expr {$position in $band ? $band_rows : $cluster_rows}]
+    set bottom_row [expr {round(($y - $core_y) / $row_height - [llength $rows_here] / 2.0)}]
     set count [dict create]
-    foreach cells $cluster_rows width $row_widths {
+    foreach cells $rows_here width [widths_of $rows_here] {
         set row_y [expr {$core_y + $bottom_row * $row_height}]
         set orient [dict get $row_orient [dbu $row_y]]
         set cell_x [expr {$core_x + round(($x - $width / 2 - $core_x) / $site_width) * $site_width}]
@@ -193,8 +221,8 @@ foreach inst $spares {
     set distance [manhattan $centre_x $centre_y {*}[dict get $spare_point [$inst getName]]]
     if {$distance > $worst} { set worst $distance; set worst_name [$inst getName] }
 }
-puts [format "spares: %d cells in %d clusters, farthest %.2f um from its point (%s)" \
-    [llength $spares] [dict size $points] $worst $worst_name]
+puts [format "spares: %d cells in %d clusters, %d of them with the delay row, farthest %.2f um from its point (%s)" \
+    [llength $spares] [dict size $points] [llength $band] $worst $worst_name]
 if {$worst > $grid_limit} { error "$worst_name stands [format %.2f $worst] um from its point, over $grid_limit um" }
 
 # FIXING

@@ -61,11 +61,19 @@ set cluster_mix {
     SDFHx1 2  ICGx3 1  INVx2 4  BUFx2 2  NAND2x1 2  NOR2x1 2  NAND3x1 1  NOR3x1 1
     AO22x1 2  AOI22x1 1  OAI22x1 1  XOR2x1 1  HB1xp67 2  HB3xp67 1  TIELOx1 1
 }
-set cluster_cells [tcl::mathop::+ {*}[dict values $cluster_mix]]
-set clusters_expected 56
-set reach_limit 45.0
-set feed_limit 50.0
+set delay_row_mix {HB1xp67 8  HB3xp67 4}
+set grid_columns 14
+set grid_rows 4
+set clusters_expected [expr {$grid_columns * $grid_rows}]
 set sample_pitch 2.0
+
+# LIMITS
+# With every net of a path of release 1.2's depth at the feed limit, setup at SS at 800 ps
+# keeps about 100 ps at 45 um and turns negative past 54 um (make spare-reach), so the feed
+# limit is 45 um. The reach limit stays 5 um short of it, so that a register has more than
+# one spare of a kind in reach.
+set reach_limit 40.0
+set feed_limit 45.0
 
 # CELLS AND SPARES
 # Placed cells are counted as in the cell count: cells of LEF class CORE and its tie and
@@ -75,6 +83,7 @@ set placed_area 0.0
 set spare_cells 0
 set spare_area 0.0
 set macro_boxes {}
+set band_boxes {}
 set unparsed {}
 set spares {}
 set clusters {}
@@ -84,6 +93,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macro_boxes [$inst getBBox]
+        if {[regexp {\.u_(staging|request_queue)\.} [$inst getName]]} { lappend band_boxes [$inst getBBox] }
         continue
     }
     set counted [expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}}]
@@ -103,12 +113,45 @@ foreach inst [$block getInsts] {
     if {[dict exists $spares $kind]} { dict lappend spares $kind $inst }
 }
 if {$placed_cells == 0} { fail_to_read "$def_file has no placed cells" }
+if {![llength $band_boxes]} { fail_to_read "$def_file has no staging or request queue macros" }
+
+# DELAY ROW BAND
+# The clusters whose grid point lies within one grid pitch of the staging and request queue
+# macros' bounding box carry a further row of delay cells. The grid point is the one before
+# any move off a macro.
+set core [$block getCoreArea]
+set pitch_x [expr {([um [$core xMax]] - [um [$core xMin]]) / $grid_columns}]
+set pitch_y [expr {([um [$core yMax]] - [um [$core yMin]]) / $grid_rows}]
+set band_x1 [expr {[tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box xMin] }]] - $pitch_x}]
+set band_y1 [expr {[tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box yMin] }]] - $pitch_y}]
+set band_x2 [expr {[tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box xMax] }]] + $pitch_x}]
+set band_y2 [expr {[tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box yMax] }]] + $pitch_y}]
+set band {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $grid_columns} {incr column} {
+        set x [expr {[um [$core xMin]] + ($column + 0.5) * $pitch_x}]
+        set y [expr {[um [$core yMin]] + ($row + 0.5) * $pitch_y}]
+        if {$x >= $band_x1 && $x <= $band_x2 && $y >= $band_y1 && $y <= $band_y2} { lappend band "$column $row" }
+    }
+}
+proc mix_of {position} {
+    global cluster_mix delay_row_mix band
+    if {$position ni $band} { return $cluster_mix }
+    set mix $cluster_mix
+    dict for {kind number} $delay_row_mix { dict incr mix $kind $number }
+    return $mix
+}
+result "delay row band" [expr {[llength $band] > 0}] \
+    "[llength $band] clusters within one pitch of the staging and request queue macros take [join [lmap {kind number} $delay_row_mix { string cat "$number $kind" }] { and }]"
 
 # COUNT BY KIND
 foreach {kind number} $cluster_mix {
-    set expected [expr {$clusters_expected * $number}]
+    set extra [expr {[dict exists $delay_row_mix $kind] ? [dict get $delay_row_mix $kind] : 0}]
+    set expected [expr {$clusters_expected * $number + [llength $band] * $extra}]
     set found [llength [dict get $spares $kind]]
-    result "count $kind" [expr {$found == $expected}] "$found found, $expected expected ($clusters_expected clusters of $number)"
+    result "count $kind" [expr {$found == $expected}] [expr {$extra ?
+        "$found found, $expected expected ($clusters_expected clusters of $number, [llength $band] with $extra more)" :
+        "$found found, $expected expected ($clusters_expected clusters of $number)"}]
 }
 result "spare names" [expr {![llength $unparsed]}] \
     [string trim "[llength $unparsed] spare_ cells not named spare_<column>_<row>_ or not a placed cell kind [lrange $unparsed 0 4]"]
@@ -118,8 +161,9 @@ result "spare flavour" [expr {![llength $other_flavour]}] [string trim "[llength
 set incomplete {}
 dict for {position cluster} $clusters {
     set differences {}
-    foreach kind [lsort -unique [concat [dict keys $cluster_mix] [dict keys $cluster]]] {
-        set want [expr {[dict exists $cluster_mix $kind] ? [dict get $cluster_mix $kind] : 0}]
+    set mix [mix_of $position]
+    foreach kind [lsort -unique [concat [dict keys $mix] [dict keys $cluster]]] {
+        set want [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
         set have [expr {[dict exists $cluster $kind] ? [dict get $cluster $kind] : 0}]
         if {$have != $want} { lappend differences "$kind $have of $want" }
     }
@@ -127,8 +171,10 @@ dict for {position cluster} $clusters {
 }
 result "clusters" [expr {[dict size $clusters] == $clusters_expected}] \
     "[dict size $clusters] found, $clusters_expected expected"
+set cluster_cells [tcl::mathop::+ {*}[dict values $cluster_mix]]
+set band_cells [expr {$cluster_cells + [tcl::mathop::+ {*}[dict values $delay_row_mix]]}]
 result "clusters complete" [expr {![llength $incomplete] && [dict size $clusters] > 0}] \
-    [string trim "[llength $incomplete] of [dict size $clusters] clusters differ from the $cluster_cells-cell mix [join [lrange $incomplete 0 3] {; }]"]
+    [string trim "[llength $incomplete] of [dict size $clusters] clusters differ from the $cluster_cells-cell mix or the band's $band_cells [join [lrange $incomplete 0 3] {; }]"]
 
 # SHARE
 set ties [llength [dict get $spares TIELOx1]]
@@ -244,7 +290,6 @@ result "used spares" [expr {![llength $used_on_tie]}] \
     [string trim "[llength $used_on_tie] of $used_total used spares with an input on a tie or on no net [join [lrange $used_on_tie 0 4] {; }]"]
 
 # SAMPLE POINTS
-set core [$block getCoreArea]
 set row_spans {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -327,9 +372,10 @@ foreach kind [dict keys $cluster_mix] {
         [expr {$worst <= $reach_limit ? "within" : "over"}]
 }
 
-# REGISTERS OF RELEASE 1.2'S CHANGE
-# Flop names carry a suffix from synthesis, so each register is found by its name up to the
-# suffix.
+# REGISTERS OF BOTH CHANGES
+# Release 1.2's MigReq and release 1.4's periodic AckReq are both in the RTL, and each change is
+# assigned as if it were to be built again on spares beside the registers that it uses. Flop
+# names carry a suffix from synthesis, so each register is found by its name up to the suffix.
 set registers {
     context_0    u_control.u_context_table.g_store[0].fields[256]
     context_1    u_control.u_context_table.g_store[1].fields[256]
@@ -338,8 +384,12 @@ set registers {
     mig_req      u_datapath.u_header_builder.mig_req_q
     header_1     u_datapath.u_header_builder.g_header[1].data_q[78]
     header_2     u_datapath.u_header_builder.g_header[2].data_q[78]
+    periodic_0   u_control.u_context_table.g_store[0].fields[257]
+    periodic_1   u_control.u_context_table.g_store[1].fields[257]
+    periodic_2   u_control.u_context_table.g_store[2].fields[257]
+    periodic_3   u_control.u_context_table.g_store[3].fields[257]
+    ack_request  u_datapath.u_header_builder.ack_request_q
 }
-set gated {context_0 context_1 context_2 context_3 mig_req}
 proc short {label} { regsub {^[^.]*\.[^.]*\.} [dict get $::registers $label] {} }
 set register_names [dict values $registers]
 set found {}
@@ -359,11 +409,12 @@ dict for {label name} $registers {
 }
 if {[dict size $register_insts] != [dict size $registers]} finish
 
-# CELLS OF THE CHANGE
-# Each cell stands with the registers that it feeds, its part in release 1.2's change and its
-# spare kinds. The inverter after mig_req_q feeds both data_q[78] gates, so it must reach both
+# RELEASE 1.2'S CHANGE
+# Each cell stands with the registers that it feeds, its part in the change and its spare
+# kinds. The inverter after mig_req_q feeds both data_q[78] gates, so it must reach both
 # registers. The three delay cells held the scan input of g_store[0].fields[256].
-set change {
+set migreq_gated {context_0 context_1 context_2 context_3 mig_req}
+set migreq_change {
     context_0            "scan flop"            SDFHx1
     context_1            "scan flop"            SDFHx1
     context_2            "scan flop"            SDFHx1
@@ -388,31 +439,37 @@ set change {
     context_0            "delay"                {HB1xp67 HB3xp67}
     context_0            "delay"                {HB1xp67 HB3xp67}
 }
-foreach label $gated {
-    lappend change $label "hold loop AO22" AO22x1 $label "hold loop INV QN" INVx2 $label "hold loop INV enable" INVx2
+foreach label $migreq_gated {
+    lappend migreq_change $label "hold loop AO22" AO22x1 $label "hold loop INV QN" INVx2 $label "hold loop INV enable" INVx2
 }
+
+# RELEASE 1.4'S CHANGE
+# The four stored bits with their loops, the two merges and the select's NOR2 stand with the
+# context registers that they read, and the PSN gates and the rule with ack_request_q. The
+# select then runs from its NOR2 to the rule, through repeaters where that is longer than
+# the feed limit.
+set ackreq_gated {periodic_0 periodic_1 periodic_2 periodic_3}
+set ackreq_change {}
+foreach label $ackreq_gated {
+    lappend ackreq_change $label "scan flop" SDFHx1 $label "hold loop AO22" AO22x1 \
+        $label "hold loop INV QN" INVx2 $label "hold loop INV enable" INVx2
+}
+lappend ackreq_change \
+    {periodic_0 periodic_1}                       "merge contexts 0, 1"  OAI22x1 \
+    {periodic_2 periodic_3}                       "merge contexts 2, 3"  OAI22x1 \
+    {periodic_0 periodic_1 periodic_2 periodic_3} "select NOR2"          NOR2x1 \
+    ack_request                                   "PSN bits 0, 1 NOR2"   NOR2x1 \
+    ack_request                                   "PSN bits 2, 3 NOR2"   NOR2x1 \
+    ack_request                                   "PSN not 15 NAND2"     NAND2x1 \
+    ack_request                                   "rule OAI22"           OAI22x1
 
 puts "FREE $quiet_count of [expr {$spare_cells - $ties}] spares drive no pin"
 
 # ASSIGNMENT
 # Candidates are the free spares of a cell's kinds within reach of every register that it
-# feeds, nearest first. Augmenting paths give each cell a spare whenever a full assignment
-# exists, which a nearest-first pick alone does not.
-set cell_count [expr {[llength $change] / 3}]
-for {set cell 0} {$cell < $cell_count} {incr cell} {
-    lassign [lrange $change [expr {3 * $cell}] [expr {3 * $cell + 2}]] labels role kinds
-    set candidates {}
-    foreach kind $kinds {
-        if {![dict exists $free_spares $kind]} continue
-        foreach inst [dict get $free_spares $kind] {
-            set position [centre $inst]
-            set reach [tcl::mathfunc::max {*}[lmap label $labels { distance $position [centre [dict get $register_insts $label]] }]]
-            if {$reach <= $feed_limit} { lappend candidates [list $inst $reach] }
-        }
-    }
-    set candidates_of($cell) [lsort -real -index 1 $candidates]
-}
-
+# feeds, nearest first, less those that an earlier change has taken. Augmenting paths give
+# each cell a spare whenever a full assignment exists, which a nearest-first pick alone does
+# not.
 proc augment {cell} {
     global candidates_of owner visited
     foreach candidate $candidates_of($cell) {
@@ -426,39 +483,121 @@ proc augment {cell} {
     }
     return 0
 }
-for {set cell 0} {$cell < $cell_count} {incr cell} {
-    array unset visited
-    augment $cell
-}
-foreach {inst cell} [array get owner] { set assigned($cell) $inst }
 
-set unassigned 0
-set missing_kinds {}
-set used_clusters {}
-set hold_loop_cells 0
-for {set cell 0} {$cell < $cell_count} {incr cell} {
-    lassign [lrange $change [expr {3 * $cell}] [expr {3 * $cell + 2}]] labels role kinds
-    if {[string match "hold loop *" $role]} { incr hold_loop_cells }
-    set register [join [lmap label $labels { short $label }] +]
-    if {![info exists assigned($cell)]} {
-        incr unassigned
-        dict incr missing_kinds [join $kinds /]
-        set candidates [llength $candidates_of($cell)]
-        puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" $register $role [join $kinds /] - \
-            [expr {$candidates ? "all $candidates free within $feed_limit um taken" : "none free within $feed_limit um"}]]
-        continue
+proc assign_change {change} {
+    global free_spares feed_limit register_insts taken candidates_of owner visited assigned
+    array unset candidates_of
+    array unset owner
+    array unset assigned
+    set cell_count [expr {[llength $change] / 3}]
+    for {set cell 0} {$cell < $cell_count} {incr cell} {
+        lassign [lrange $change [expr {3 * $cell}] [expr {3 * $cell + 2}]] labels role kinds
+        set candidates {}
+        foreach kind $kinds {
+            if {![dict exists $free_spares $kind]} continue
+            foreach inst [dict get $free_spares $kind] {
+                if {[dict exists $taken $inst]} continue
+                set position [centre $inst]
+                set reach [tcl::mathfunc::max {*}[lmap label $labels { distance $position [centre [dict get $register_insts $label]] }]]
+                if {$reach <= $feed_limit} { lappend candidates [list $inst $reach] }
+            }
+        }
+        set candidates_of($cell) [lsort -real -index 1 $candidates]
     }
-    set inst $assigned($cell)
-    if {$role eq "scan flop"} { set spare_flop($labels) [$inst getName] }
-    set reach [lindex [lsearch -exact -inline -index 0 $candidates_of($cell) $inst] 1]
-    regexp {^spare_[0-9]+_[0-9]+} [$inst getName] cluster
-    dict incr used_clusters $cluster
-    puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" \
-        $register $role [regsub {_ASAP7.*$} [[$inst getMaster] getName] {}] [$inst getName] $reach]
+    for {set cell 0} {$cell < $cell_count} {incr cell} {
+        array unset visited
+        augment $cell
+    }
+    foreach {inst cell} [array get owner] { set assigned($cell) $inst }
+
+    # One ASSIGN line a cell, and the counts for the judgement.
+    set result [dict create unassigned 0 clusters {} loops 0 flops {} roles {}]
+    set missing {}
+    for {set cell 0} {$cell < $cell_count} {incr cell} {
+        lassign [lrange $change [expr {3 * $cell}] [expr {3 * $cell + 2}]] labels role kinds
+        if {[string match "hold loop *" $role]} { dict incr result loops }
+        set register [join [lmap label $labels { short $label }] +]
+        if {![info exists assigned($cell)]} {
+            dict incr result unassigned
+            dict incr missing [join $kinds /]
+            set candidates [llength $candidates_of($cell)]
+            puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" $register $role [join $kinds /] - \
+                [expr {$candidates ? "all $candidates free within $feed_limit um taken" : "none free within $feed_limit um"}]]
+            continue
+        }
+        set inst $assigned($cell)
+        dict set taken $inst 1
+        if {$role eq "scan flop"} { dict set result flops $labels [$inst getName] }
+        dict set result roles $role $inst
+        set reach [lindex [lsearch -exact -inline -index 0 $candidates_of($cell) $inst] 1]
+        regexp {^spare_[0-9]+_[0-9]+} [$inst getName] cluster
+        dict set result clusters $cluster 1
+        puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" \
+            $register $role [regsub {_ASAP7.*$} [[$inst getMaster] getName] {}] [$inst getName] $reach]
+    }
+    dict set result cells $cell_count
+    dict set result missing $missing
+    return $result
 }
-judge "assignment" [expr {$unassigned == 0}] \
-    "[expr {$cell_count - $unassigned}] of $cell_count cells on free spares within $feed_limit um of their registers, from [dict size $used_clusters] clusters" \
-    [expr {$unassigned ? "short of [join [lmap {kinds number} $missing_kinds { string cat "$number $kinds" }] {, }]" : "fits"}]
+
+proc judge_change {item result {more ""}} {
+    set unassigned [dict get $result unassigned]
+    set cells [dict get $result cells]
+    judge $item [expr {$unassigned == 0}] \
+        "[expr {$cells - $unassigned}] of $cells cells on free spares within $::feed_limit um of their registers, from [dict size [dict get $result clusters]] clusters$more" \
+        [expr {$unassigned ? "short of [join [lmap {kinds number} [dict get $result missing] { string cat "$number $kinds" }] {, }]" : "fits"}]
+}
+
+set taken {}
+set migreq [assign_change $migreq_change]
+judge_change "assignment MigReq" $migreq
+set ackreq [assign_change $ackreq_change]
+
+# SELECT REPEATERS
+# Each repeater is the free BUFx2 within the feed limit of the last driver that stands
+# nearest the rule, until the rule is within the limit, so no spare drives a longer net.
+set repeaters {}
+set select_detail ""
+set roles [dict get $ackreq roles]
+if {![dict exists $roles "select NOR2"] || ![dict exists $roles "rule OAI22"]} {
+    set select_detail "select not placed, its NOR2 or rule has no spare"
+} else {
+    set target [centre [dict get $roles "rule OAI22"]]
+    set driver [centre [dict get $roles "select NOR2"]]
+    set select_length [distance $driver $target]
+    while {[distance $driver $target] > $feed_limit} {
+        set best ""
+        set best_left [distance $driver $target]
+        foreach inst [expr {[dict exists $free_spares BUFx2] ? [dict get $free_spares BUFx2] : {}}] {
+            if {[dict exists $taken $inst]} continue
+            set position [centre $inst]
+            if {[distance $driver $position] > $feed_limit} continue
+            set left [distance $position $target]
+            if {$left < $best_left} { set best $inst; set best_left $left }
+        }
+        if {$best eq ""} {
+            puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" select "select repeater" BUFx2 - \
+                "none free within $feed_limit um that brings the select nearer the rule"]
+            dict incr ackreq unassigned
+            dict incr ackreq cells
+            set missing [dict get $ackreq missing]
+            dict incr missing BUFx2
+            dict set ackreq missing $missing
+            break
+        }
+        dict set taken $best 1
+        lappend repeaters $best
+        regexp {^spare_[0-9]+_[0-9]+} [$best getName] cluster
+        dict set ackreq clusters $cluster 1
+        puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" select "select repeater" BUFx2 [$best getName] \
+            [distance $driver [centre $best]]]
+        set driver [centre $best]
+    }
+    set select_detail [format "select %.1f um with %d repeaters" $select_length [llength $repeaters]]
+}
+dict incr ackreq cells [llength $repeaters]
+puts "ASSIGN [format %-40s select] $select_detail"
+judge_change "assignment AckReq" $ackreq ", $select_detail"
 
 # CLOCK PIN MOVES
 # In place of a hold loop, the spare flop's clock pin can move onto the net at the gated
@@ -475,18 +614,23 @@ proc clock_gate_of {net} {
     }
     return ""
 }
-foreach label $gated {
-    set inst [dict get $register_insts $label]
-    set clock_pin [$inst findITerm CLK]
-    set leaf [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
-    set gate [expr {$leaf eq "NULL" ? "" : [clock_gate_of $leaf]}]
-    if {$gate eq ""} {
-        result "clock gate $label" 0 "the clock pin of [plain [$inst getName]] traces to no clock gate"
-        continue
+foreach {change gated} [list $migreq $migreq_gated $ackreq $ackreq_gated] {
+    foreach label $gated {
+        set inst [dict get $register_insts $label]
+        set clock_pin [$inst findITerm CLK]
+        set leaf [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+        set gate [expr {$leaf eq "NULL" ? "" : [clock_gate_of $leaf]}]
+        if {$gate eq ""} {
+            result "clock gate $label" 0 "the clock pin of [plain [$inst getName]] traces to no clock gate"
+            continue
+        }
+        set flop [expr {[dict exists $change flops $label] ? [dict get $change flops $label] : "-"}]
+        puts [format "MOVE %-24s %-22s CLK to leaf %-28s of %s" [short $label] $flop [$leaf getName] $gate]
     }
-    set flop [expr {[info exists spare_flop($label)] ? $spare_flop($label) : "-"}]
-    puts [format "MOVE %-24s %-22s CLK to leaf %-28s of %s" [short $label] $flop [$leaf getName] $gate]
 }
 
-puts [format "TOTAL %d cells with hold loops, %d with clock-pin moves" $cell_count [expr {$cell_count - $hold_loop_cells}]]
+foreach {name change} [list MigReq $migreq AckReq $ackreq] {
+    puts [format "TOTAL %s %d cells with hold loops, %d with clock-pin moves" $name [dict get $change cells] \
+        [expr {[dict get $change cells] - [dict get $change loops]}]]
+}
 finish
