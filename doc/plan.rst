@@ -1388,3 +1388,71 @@ analysis. The clock gates' enables are timed by the gates' own setup checks agai
 core clock. The port budgets count from the register nearest the mean clock arrival,
 which the sign-off's helper finds on each layout, so they hold no number of their own. We
 read every SDC and found no value derived from 941 ps left.
+
+Spare reserve at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters stay as release 1.3 placed them (section Spare cells): the same kinds,
+after detailed placement and before the tree. Their reach rule came from 260 ps of setup
+slack at 941 ps. Release 1.4's AckReq select ran 170 um through two BUFx2 and read
++113 ps at SS, which would be -28 ps at 800 ps, so the rule is derived again at the new
+period.
+
+``make spare-reach`` builds a path of release 1.2's depth on the layout from new cells of
+the spare kinds (SDFHx1, NOR3, INV, OAI22, INV, NAND3, NAND2 and the AO22 of a hold loop
+into SDFHx1), each taken on its slowest input, and times it in func at SS with the 28 ps
+uncertainty, 5% OCV and the flow's wire estimate (32.3 ohm and 0.173 fF a micron). Both
+flops share one clock leaf, so skew is left to the margin. With the six gates in one
+cluster d away, two nets are d long. With every gate in a cluster of its own, all eight
+nets are, which is the worst that an assignment within d allows:
+
+.. list-table:: Setup at SS of a release 1.2 path with its spares d away, ps (run r27's layout)
+   :header-rows: 1
+
+   * - d (um)
+     - 20
+     - 30
+     - 40
+     - 45
+     - 50
+     - 55
+     - 60
+   * - gates in one cluster
+     - +492.9
+     - +463.7
+     - +434.7
+     - +419.9
+     - +404.9
+     - +389.9
+     - +374.7
+   * - every net d long
+     - +367.5
+     - +263.2
+     - +156.3
+     - +101.3
+     - +45.0
+     - -13.7
+     - -68.7
+
+The worst case reaches zero at 53.8 um. We hold an assignment to 45 um, where it keeps
++101 ps, three times the core's skew at SS (33 ps) with the spare flops' own spread
+(at most 23 ps) on top, and the reach of every kind to 40 um, so that a cell of the change
+finds a spare of each kind with some room to choose. The 14 x 4 grid gives 39.3 um at
+worst (at the north end of the channel between ``u_rq_ram2`` and ``u_stage_b0_lo``), so
+the grid stays. A long new net takes BUFx2 repeaters no more than 45 um apart: a 170 um
+net with three of them keeps +334 ps in the same path, so the cluster gains no stronger
+repeater kind. A BUFx6f would gain 31 to 57 ps on such a net, which is not needed.
+
+Release 1.4's hold mends used 78 delay cells under the staging macros and left 90 of
+release 1.3's 168 hold ends with none in reach. The clusters within one grid pitch of the
+staging and request queue macros (27 of the 56, found by query of those macros) take a
+fifth row of 8 HB1xp67 and 4 HB3xp67. The reserve grows from 1,344 to 1,668 cells (2.7%
+of the placed cells and 193 um\ :sup:`2`, 0.05 points of the core more than before).
+Replayed on release 1.3's 168 hold ends, found by name in run r27's layout, with release
+1.4's nearest-first rule (a script outside the repository), the old reserve mends 72 and
+the new one all 168.
+
+The spare check assigns release 1.2's change (38 cells) first and release 1.4's (23 cells
+and a BUFx2 every 45 um of its select) on the spares that are left, both within 45 um of
+their registers. On run r28's spare stage both fit: 38 of 38 from 8
+clusters, and 26 of 26 from 5 clusters with a 143 um select and three repeaters.
