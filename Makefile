@@ -37,10 +37,12 @@ signoff: flow-gds views
 	$(SUB_MAKE) port-slack || echo port-slack >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) count-cells || echo count-cells >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) scan-enable || echo scan-enable >> $(SIGNOFF_FAILED)
+	$(if $(RELEASE),$(SUB_MAKE) release-hashes || echo release-hashes >> $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "FAILED: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The command compares a release with the recorded figures and records none itself, so a
-# figure that moved is recorded by an ordinary run first.
+# figure that moved is recorded by an ordinary run first. A release also checks that the final
+# DEF and netlist are those whose hashes the record run left in flow/flow.mk.
 release:
 	$(if $(RECORD),$(error a release run records no figures: run make signoff RECORD=1 first))
 	$(MAKE) --no-print-directory signoff RELEASE=1

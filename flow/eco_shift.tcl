@@ -1,5 +1,12 @@
+# One corner a session, with the SPEF ahead of the SDC and again after it, as in the operating
+# mode's repair.
+set ::env(CORNERS) fast
 source flow/setup.tcl
-load_stage 6_1_eco propagated shift
+read_db $result_dir/6_1_eco.odb
+set_wire_values
+read_routed_parasitics 6_1_eco
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
 read_routed_parasitics 6_1_eco
 report_corners
 
@@ -38,9 +45,17 @@ set hold_margin 3.5
 # The platform's delay cells stay barred with its other small cells elsewhere. Here they give
 # a hold buffer's delay several times over in one cell.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# Input ports' nets and buffers are kept out of the repair, as in the operating-mode repair.
+set port_nets [get_nets -of_objects [all_inputs -no_clocks]]
+set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets -filter "direction == input"]]
+set_dont_touch $port_nets
+set_dont_touch $port_buffers
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin {*}[stage_options HOLD_REPAIR_ARGS]
+unset_dont_touch $port_nets
+unset_dont_touch $port_buffers
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result_dir/6_2_eco_shift_drc.rpt

@@ -1,6 +1,6 @@
 source flow/setup.tcl
-load_stage 6_2_eco_shift propagated
-read_routed_parasitics 6_2_eco_shift
+load_stage 6_3_eco_setup propagated
+read_routed_parasitics 6_3_eco_setup
 save_stage 6_final
 
 # REPORTS

@@ -24,7 +24,7 @@ FLOW_SETUP = flow/setup.tcl flow/libraries.tcl $(LAYOUT_LIBERTY)
 
 # STAGES
 STAGES = 2_1_floorplan 2_2_pins 2_3_power_grid 2_4_scan_insert 3_1_global_place 3_2_scan_stitch 3_3_place 3_4_spares \
-    4_1_clock_tree 4_2_scan_restitch 5_1_global_route 5_2_detail_route 5_3_antenna 5_4_fill 6_1_eco 6_2_eco_shift 6_final
+    4_1_clock_tree 4_2_scan_restitch 5_1_global_route 5_2_detail_route 5_3_antenna 5_4_fill 6_1_eco 6_2_eco_shift 6_3_eco_setup 6_final
 STAGE_DATABASES = $(STAGES:%=$(FLOW_BUILD)/%.odb)
 STAGE_STAMPS = $(STAGES:%=$(FLOW_STAMPS)/%.hash)
 
@@ -44,6 +44,7 @@ STAGE_SCRIPT_5_3_antenna = antenna
 STAGE_SCRIPT_5_4_fill = fill
 STAGE_SCRIPT_6_1_eco = eco
 STAGE_SCRIPT_6_2_eco_shift = eco_shift
+STAGE_SCRIPT_6_3_eco_setup = eco_setup
 STAGE_SCRIPT_6_final = final
 
 STAGE_INPUT_2_1_floorplan = $(FLOW_BUILD)/1_synth.v
@@ -62,7 +63,8 @@ STAGE_INPUT_5_3_antenna = $(FLOW_BUILD)/5_2_detail_route.odb
 STAGE_INPUT_5_4_fill = $(FLOW_BUILD)/5_3_antenna.odb
 STAGE_INPUT_6_1_eco = $(FLOW_BUILD)/5_4_fill.odb $(FLOW_BUILD)/5_4_fill.spef
 STAGE_INPUT_6_2_eco_shift = $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.spef
-STAGE_INPUT_6_final = $(FLOW_BUILD)/6_2_eco_shift.odb $(FLOW_BUILD)/6_2_eco_shift.spef
+STAGE_INPUT_6_3_eco_setup = $(FLOW_BUILD)/6_2_eco_shift.odb $(FLOW_BUILD)/6_2_eco_shift.spef
+STAGE_INPUT_6_final = $(FLOW_BUILD)/6_3_eco_setup.odb $(FLOW_BUILD)/6_3_eco_setup.spef
 
 STAGE_HOOKS_3_2_scan_stitch = flow/scan.tcl
 STAGE_HOOKS_4_2_scan_restitch = flow/scan.tcl
@@ -73,10 +75,17 @@ $(FLOW_BUILD)/4_2_scan_chains.txt: $(FLOW_BUILD)/4_2_scan_restitch.odb ;
 
 # HASH STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns when
-# its inputs or its settings differ, not when they are merely newer.
+# its inputs or its settings differ, not when they are merely newer. A SPEF is hashed without
+# its *DATE line, which every extraction writes afresh.
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(1) > $@.new
+	@for file in $(1); do \
+	    test -r $$file || { echo "cannot read $$file"; exit 1; }; \
+	    case $$file in \
+	        *.spef) hash=$$(set -o pipefail; sed '/^\*DATE /d' $$file | sha256sum) || exit 1; echo "$${hash%% *}  $$file" ;; \
+	        *) sha256sum $$file || exit 1 ;; \
+	    esac; \
+	done > $@.new
 	@echo '$(2)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -98,7 +107,7 @@ include tools/tools.mk
 # openroad extracts each routed stage from its DEF as sign-off does, with the platform's rules
 # and via resistances. The router's own extraction read about 17% more capacitance a net on the
 # release 1.0 layout, and so more hold slack than sign-off found.
-ROUTED_SPEFS = $(foreach stage,5_4_fill 6_1_eco 6_2_eco_shift 6_final,$(FLOW_BUILD)/$(stage).spef)
+ROUTED_SPEFS = $(foreach stage,5_4_fill 6_1_eco 6_2_eco_shift 6_3_eco_setup 6_final,$(FLOW_BUILD)/$(stage).spef)
 
 $(ROUTED_SPEFS): $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl flow/libraries.tcl
 	STAGE=$* RESULT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) openroad -exit -no_init -threads 1 \
@@ -132,9 +141,12 @@ $(FLOW_BUILD)/6_final_spares.png: $(FLOW_BUILD)/6_final.odb flow/spares_picture.
 VIEW_CORNER_ss = slow
 VIEW_CORNER_tt = typical
 VIEW_CORNER_ff = fast
+# The check-only mode scan_enable joins the five, so that the chip can time scan_en to every
+# SE pin.
+VIEW_MODES = $(MODES) scan_enable
 VIEWS = $(VIEW_DIR)/caledonia_seg.gds $(VIEW_DIR)/caledonia_seg.lef $(VIEW_DIR)/caledonia_seg.v \
     $(foreach corner,ss tt ff,$(VIEW_DIR)/caledonia_seg_$(corner).lib $(VIEW_DIR)/caledonia_seg_$(corner).spef) \
-    $(foreach mode,$(MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/caledonia_seg_$(mode).sdc) \
     $(VIEW_DIR)/caledonia_seg_pins.txt $(VIEW_DIR)/caledonia_seg_chains.txt
 
 # The GDS is the one that sign-off judged, copied as it is.
@@ -159,6 +171,8 @@ check-views:
 	        *.lib) grep -Eq '^ *cell *\(' $$view && grep -Eq '^ *pin *\(' $$view || problem="no cell or pin group" ;; \
 	        *.v) grep -Eq '^module caledonia_seg\b' $$view || problem="no module caledonia_seg" ;; \
 	        *.spef) grep -q '^\*D_NET ' $$view || problem="no D_NET section" ;; \
+	        *_scan_enable.sdc) grep -q '^create_clock ' $$view && ! grep -Eq '^set_case_analysis .*scan_en\b' $$view \
+	            || problem="no clock, or scan_en held by case analysis" ;; \
 	        *.sdc) grep -q '^create_clock ' $$view || problem="no clock" ;; \
 	        *_pins.txt) grep -Eq '^scan_in\[0\] +west ' $$view || problem="no scan_in[0] on the west edge" ;; \
 	        *_chains.txt) grep -q '^count chains 16$$' $$view || problem="no count of 16 chains" ;; \
@@ -167,6 +181,24 @@ check-views:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "VIEWS FAIL"; exit 1; fi; \
 	echo "VIEWS PASS: $(words $(VIEWS)) views in $(VIEW_DIR)"
+
+# RELEASED LAYOUT
+# A later metal fix edits the released layout as make rebuilds it, which must be the signed-off
+# DEF and netlist byte for byte. Their hashes are filled in here at each release.
+RELEASE_DEF_SHA256 =
+RELEASE_NETLIST_SHA256 =
+
+.PHONY: release-hashes
+release-hashes: $(FLOW_BUILD)/6_final.odb
+	sha256sum $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v
+	@failed=0; \
+	for pair in "$(RELEASE_DEF_SHA256) $(FLOW_BUILD)/6_final.def" "$(RELEASE_NETLIST_SHA256) $(FLOW_BUILD)/6_final.v"; do \
+	    set -- $$pair; \
+	    if [ $$# -ne 2 ]; then echo "FAIL $$1: no release hash recorded in flow/flow.mk"; failed=1; \
+	    elif ! echo "$$1  $$2" | sha256sum --check --status; then echo "FAIL $$2: not the released file ($$1)"; failed=1; \
+	    else echo "PASS $$2: the released file"; fi; \
+	done; \
+	exit $$failed
 
 # TARGETS
 .PHONY: flow-synth flow-floorplan flow-place flow-route flow-gds views flow-ir flow-ci check-floorplan check-floorplan-fails flow-picture flow-report signoff-early equivalence
