@@ -1389,6 +1389,33 @@ core clock. The port budgets count from the register nearest the mean clock arri
 which the sign-off's helper finds on each layout, so they hold no number of their own. We
 read every SDC and found no value derived from 941 ps left.
 
+Flow at the new grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's base layers are new, so the flow's known weaknesses are fixed in this spin:
+
+* The routed hold repairs (stages ``6_1_eco`` in operation and ``6_2_eco_shift`` in shift)
+  load the fast corner alone and read the SPEF before the SDC, as sign-off times them. With
+  both corners loaded the port budgets counted from a register chosen for both corners, and
+  the repair read port-end hold from 8 ps below sign-off's reading to 0.8 ps above it. On
+  run r27's layout that left three register port inputs at +2.3 to +2.8 ps at FF. Input
+  ports' nets and buffers stay out of the repair, since a delay cell there lies on every
+  path from the port: without that, the repair turned 92 input buffers into delay cells and
+  setup at SS fell by 26 ps on ``req_valid``.
+* A stage of its own (``6_3_eco_setup``) then reads setup at SS alone and repairs only a
+  miss, keeping every hold cell. The project's one-corner comparison (``make
+  hold-compare``) and sign-off's slack then list no hold end under 3.5 ps at FF.
+* ``scan_en`` needs no hold repair into the ``reg_clk`` and ``tck`` flops. Its budget counts
+  from the core clock's mean arrival (143 ps at FF) and its tree takes about 116 ps, against
+  163 to 173 ps of clock latency at those flops, and run r27 read at least +88 ps of hold at
+  FF into every scan enable pin of those domains.
+* The ``scan_enable`` mode's SDC joins the hand-off views.
+* Stage stamps hash a SPEF without its date line, so a fresh checkout reruns no routed
+  stage.
+* The final DEF's and netlist's sha256 stand in ``flow/flow.mk`` and the release run's
+  record, and ``make release`` checks the rebuild against them, so that a later metal fix
+  starts from the signed-off layout.
+
 Spare reserve at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
