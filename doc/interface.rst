@@ -751,57 +751,53 @@ Scan test runs with ``scan_mode`` at 1 throughout, ``scan_en`` at 1 for shift an
 the capture cycle. Both are 0 in operation. In the block, ``scan_mode`` only blocks the
 start of a memory BIST run, and ``scan_en`` is the test enable of every clock gate.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,132 scan flops in
-release 1.4. Chains 0 to 11 are as in release 1.3, and chains 12 to 15 each gained one
-flop, a periodic AckReq register (see the spare flops under `TAP in scan test`_).
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,196 scan flops in
+release 1.5.
 
-.. list-table:: Chains of release 1.4
+.. list-table:: Chains of release 1.5
    :header-rows: 1
 
    * - chains
      - flops
      - pad bits in a load
      - ``scan_out`` gives the bit at ``scan_in``
-   * - 0, 2, 4, 6, 8, 10
-     - 1,070
-     - 2
-     - unchanged
-   * - 1, 3, 5, 7, 9, 11, 12, 14
-     - 1,071
+   * - 0, 4, 8, 12
+     - 1,074
      - 1
-     - inverted
-   * - 13, 15
-     - 1,072
-     - 0
      - unchanged
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
+     - 1,075
+     - 0
+     - inverted
 
 Releases 1.0 and 1.1 have 17,123 flops and release 1.2 has 17,128 in another order.
-Release 1.3 has 17,128 flops, with the odd chains of 1,071 and the even ones of 1,070.
-Each release therefore has its own scan chain description among the hand-off views
-(``caledonia_seg_chains.txt``), which lists each chain's ports, length and lockup latches,
-and its flops in shift order with their clocks.
+Release 1.3 has 17,128 flops, with the odd chains of 1,071 and the even ones of 1,070, and
+release 1.4 has 17,132, four of them spare flops on chains 12 to 15. Each release therefore
+has its own scan chain description among the hand-off views (``caledonia_seg_chains.txt``),
+which lists each chain's ports, length and lockup latches, and its flops in shift order
+with their clocks.
 
 Shift
 ~~~~~
 
 * ``clk``, ``reg_clk`` and ``tck`` all pulse in shift, in phase, at 10 ns (100 MHz). The
   only ``tck`` flops on the chains are the four stages of the two BIST status
-  synchronizers, all in chain 13.
+  synchronizers, all in chain 14.
 * Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
   a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
   rising edge until the next.
-* A load takes 1,072 shift cycles and unloads the previous pattern at the same time. A
-  chain of ``n`` flops takes ``1,072 - n`` pad bits first, which appear on its
-  ``scan_out`` in the last ``1,072 - n`` of the 1,072 cycles.
+* A load takes 1,075 shift cycles and unloads the previous pattern at the same time. A
+  chain of ``n`` flops takes ``1,075 - n`` pad bits first, which appear on its
+  ``scan_out`` in the last ``1,075 - n`` of the 1,075 cycles.
 * The scan flops (SDFH) drive the chain from their inverted output, so a bit is inverted
   at every flop it leaves. On a chain of ``n`` flops the ``k``-th flop from ``scan_in``
   loads the bit shifted in inverted ``k - 1`` times, and the value it captures reaches
   ``scan_out`` inverted ``n - k + 1`` times. A chain of an even number of flops therefore
   passes a bit from ``scan_in`` to ``scan_out`` unchanged, and one of an odd number inverts
-  it. Against release 1.3, chains 12 to 15 have changed their inversion.
+  it. Each release's chain table gives which chains invert.
 * Every chain opens and ends on a ``clk`` flop. Chains 9 and 12 to 15 pass after their
   first flop to ``reg_clk`` through a lockup latch and come back to ``clk`` through a
-  second, and chain 13 passes from ``reg_clk`` to ``tck`` through a third before it
+  second, and chain 14 passes from ``reg_clk`` to ``tck`` through a third before it
   returns, eleven latches in all. A latch is open while its launching clock is low, so it
   adds no shift cycle and no inversion. The scan chain description gives each chain's
   flops and latches in order.
@@ -842,31 +838,11 @@ reset. Shift and capture never load them, so the TAP keeps its reset state throu
 test. The chain description lists them with this reason.
 
 The block also holds 112 spare scan flops for later fixes made in metal alone, two in each
-of 56 clusters of spare cells, all clocked by ``clk``. From release 1.4 four of them are
-registers, the periodic AckReq bits of the four message contexts, and are on the chains.
-
-.. list-table:: Spare flops on the chains in release 1.4
-   :header-rows: 1
-
-   * - flop
-     - chain
-     - after, in shift order
-   * - ``spare_1_3_sdfh_0``
-     - 12
-     - ``u_control.u_config_memory.qpc_data_pin[33]``
-   * - ``spare_2_3_sdfh_1``
-     - 13
-     - ``u_control.u_config_memory.sge_write_pin``
-   * - ``spare_2_3_sdfh_0``
-     - 14
-     - ``u_datapath.u_header_builder.traffic_class_q[1]``
-   * - ``spare_1_3_sdfh_1``
-     - 15
-     - ``u_control.u_gather_walker.address[55]``
-
-The other 108 have their D, SI and SE tied low, so they load 0 at every edge and affect no
-chain or output. The chain description lists them as off the chains with the TAP flops,
-145 entries in release 1.4 against 149 in release 1.3.
+of 56 clusters of spare cells, all clocked by ``clk``. Their D, SI and SE are tied low, so
+they load 0 at every edge and affect no chain or output. The chain description lists them
+as off the chains with the TAP flops, 149 entries. In release 1.4 four of them were the
+periodic AckReq registers and stood on chains 12 to 15; from release 1.5 those registers
+are ordinary flops of the context table.
 
 After scan test
 ~~~~~~~~~~~~~~~
