@@ -1,5 +1,5 @@
 r26: the first synthesis and layout at 800 ps
-============================================
+=============================================
 
 Release 1.5 moves ``clk`` to 800 ps. Run r26 is release 1.4's function (the periodic
 AckReq rule written into the RTL) through the unchanged flow with the constraints at
