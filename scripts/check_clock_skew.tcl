@@ -108,18 +108,21 @@ set wire_cap [[get_nets $largest_net] wire_capacitance [sta::cmd_scene] max]
 if {$wire_cap <= 0} { fail_to_read "the parasitics ($parasitics) give $largest_net no wire capacitance" }
 
 # SKEW
-# Each pin's latency is taken midway between its early and late arrival, so the derates
-# widen no pin's figure.
+# Each pin's latency is that of its rising edge from the rising edge of clk, midway between
+# its early and late arrival, so the derates widen no pin's figure. The worst arrival of a
+# clock pin is its falling edge, half a period later, so the edge is named.
 set latencies {}
 foreach sink $sinks {
     set pin [get_pins $sink]
     if {$pin eq ""} { fail_to_read "the timer has no pin $sink" }
     set vertex [lindex [$pin vertices] 0]
-    set late [sta::vertex_worst_arrival_path $vertex max]
-    set early [sta::vertex_worst_arrival_path $vertex min]
-    if {$late eq "NULL" || $early eq "NULL"} { fail_to_read "no clock arrives at $sink" }
-    set middle [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2.0}]
-    lappend latencies [list $middle $sink]
+    set arrivals {}
+    foreach min_max {max min} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+        if {$path eq "NULL" || ![string match "* clk ^ *" " [$path tag] "]} { fail_to_read "no rising clk edge arrives at $sink" }
+        lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    lappend latencies [list [expr {[tcl::mathop::+ {*}$arrivals] / 2.0}] $sink]
 }
 set latencies [lsort -real -index 0 $latencies]
 lassign [lindex $latencies 0] earliest earliest_pin
