@@ -237,8 +237,10 @@ The macros' clock pins hang on the register tree, not on a tree of their own.
 
 The core cycle budget is tight for ASAP7 at SS. A flop's clock-to-output and setup take
 about 90 ps, the uncertainty 28 ps and the derates about 40 ps, which leaves about
-780 ps of logic and wire, or 14 levels of simple gates. Every port is registered in its
-first flop and every output is driven from a flop. The input budgets leave 471 ps for
+780 ps of logic and wire, or 14 levels of simple gates. Every output is driven from a
+flop. Every input is registered in its first flop except four handshake inputs
+(``req_valid``, ``pld_tvalid``, ``rdreq_ready`` and ``pkt_tready``), which enter logic
+before it (section Speed grade 1.25 GHz). The input budgets leave 471 ps for
 ``req_*``, 518 ps for ``rdreq_*`` and 565 ps for ``pld_*`` and ``pkt_*`` from the pin to
 that flop, which covers the pin buffer and up to 100 um of wire.
 
@@ -943,10 +945,45 @@ Cycle budget
 The registers are SDFHx1_ASAP7_75t_L. At SS their Liberty gives 77.5 ps from clock to QN
 at a 40 ps clock slew and 2.88 fF of load (about three gate inputs and their wire), and
 25 ps of setup at 40 ps slews, the worst of the cell's setup tables. The tree is built with
-50 ps of skew as its target, and the project's skew check holds 80 ps. The first layout at
-800 ps measured 36.5 ps at SS, with insertion delays from 435.2 to 471.7 ps. The derates
-act on the clock branches that the two registers do not share, so a pair that parts at the
-root of the tree loses 5% of the 453 ps mean insertion on each side.
+50 ps of skew as its target, and the project's skew check holds 80 ps. That check read the
+falling edge at each clock pin until it was corrected, which put the insertion delays
+quoted from it about 180 ps high at SS and 200 ps high at FF (435.2 to 471.7 ps at SS on
+the first layout at 800 ps). It now reads the early and late arrival of the rising edge,
+as sign-off does.
+
+.. list-table:: Rising-edge insertion of the register and macro clock pins, ps
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - skew
+     - insertion
+     - mean
+   * - run r27, first layout at 800 ps
+     - SS
+     - 36.4
+     - 261.0 to 297.3
+     - 273.1
+   * - run r27
+     - FF
+     - 25.2
+     - 149.4 to 174.5
+     - 162.0
+   * - run r28, the skew check
+     - SS
+     - 32.6
+     - 262.8 to 295.5
+     -
+   * - run r28, the skew check
+     - FF
+     - 22.8
+     - 158.9 to 181.6
+     -
+
+The mean at SS is also the sign-off's own clock arrival figure. The derates act on the
+clock branches that the two registers do not share, and the root's delay is credited, so a
+pair that parts at the root of the tree loses at most 5% of the 273 ps mean insertion on
+each side.
 
 .. list-table:: Register to register at SS, ps
    :header-rows: 1
@@ -966,33 +1003,32 @@ root of the tree loses 5% of the 453 ps mean insertion on each side.
    * - setup uncertainty
      - 28.0
      - 28.0
-   * - skew, first layout at 800 ps
-     - 36.5
-     - 36.5
-   * - derates on unshared clock branches, 2 x 5% of 453 ps
-     - 45.3
-     - 45.3
+   * - skew, run r27
+     - 36.4
+     - 36.4
+   * - derates on separate clock branches, 2 x 5% of 273 ps
+     - 27.3
+     - 27.3
    * - left for logic and wire, late by 5%
-     - 725.0
-     - 583.8
+     - 743.1
+     - 601.9
    * - the same before the derate
-     - 690.4
-     - 556.0
+     - 707.7
+     - 573.2
 
 That is about 10 levels of simple gates with their wire at SS, against 12 at 941 ps. A
-pair on one clock leaf keeps the derate and most of the skew, about 80 ps more. None of
+pair on one clock leaf keeps the derate and most of the skew, about 60 ps more. None of
 the fixed items depends on the period, so the whole 141 ps comes out of the logic.
 
 Hold is checked at FF and does not depend on the period. The same flop gives 37.5 ps from
-clock to QN at a 20 ps clock slew, taken early by 5%, and needs 5.6 ps of hold. The first
-layout at 800 ps measured 26.2 ps of skew at FF, with a mean insertion of 361 ps.
+clock to QN at a 20 ps clock slew, taken early by 5%, and needs 5.6 ps of hold.
 
 .. list-table:: Register to register at FF, ps
    :header-rows: 1
 
    * - item
      - registers on one leaf
-     - registers parting at the root
+     - registers parting at the root, bound
    * - clock to QN, 37.5 ps early by 5%
      - 35.6
      - 35.6
@@ -1005,19 +1041,25 @@ layout at 800 ps measured 26.2 ps of skew at FF, with a mean insertion of 361 ps
    * - the flow's hold margin
      - -3.5
      - -3.5
-   * - skew, first layout at 800 ps
+   * - skew, run r27
      -
-     - -26.2
-   * - derates on unshared clock branches, 2 x 5% of 361 ps
+     - -25.2
+   * - derates on separate clock branches, 2 x 5% of 162 ps
      -
-     - -36.1
+     - -16.2
    * - slack with no logic between them
      - 18.5
-     - -43.8
+     - -22.9
 
 A path between neighbours on one leaf, such as a scan segment, therefore needs no hold
-buffer. A pair that parts at the root needs about 44 ps of logic or wire between them,
-which the routed hold repair adds where the path has less.
+buffer. The root column is a bound, not the delay that every pair parting at the root
+needs. It charges the pair the whole skew and the derate of the whole insertion, while two
+clock pins that stand close together mostly arrive close together even on different
+branches. The routed hold repair times each such path at FF on the routed parasitics and
+adds delay only where it reads less than the margin. On run r27's sign-off parasitics,
+24 flop pairs whose clocks part at ``clkbuf_0_clk`` and whose QN drives the next scan
+input directly read +6.7 to +39.5 ps of hold at FF, and none has a hold cell. The least
+of them, ``u_av_ram.read_data[176]`` to ``read_data[222]``, stand 4.1 um apart.
 
 Macro paths are estimates, because the SRAMs have typical-only Liberty: 218 ps from clock
 to output and 50 ps of setup, both taken 10% worse. Their clock pins hang on the register
@@ -1031,13 +1073,13 @@ tree, so they take the same skew and derates as a register.
      - left at 941.176 ps
      - left at 800 ps
    * - flop through the collar mux into a macro
-     - 81.4 + 55.0 + 28.0 + 36.5 + 45.3 = 246.2
-     - 695.0
-     - 553.8
+     - 81.4 + 55.0 + 28.0 + 36.4 + 27.3 = 228.1
+     - 713.1
+     - 571.9
    * - macro output to its register
-     - 239.8 + 25.0 + 28.0 + 36.5 + 45.3 = 374.6
-     - 566.6
-     - 425.4
+     - 239.8 + 25.0 + 28.0 + 36.4 + 27.3 = 356.5
+     - 584.7
+     - 443.5
 
 Release 1.3's worst macro paths had 185 ps of setup slack into a macro and 537 ps out of
 one at 941 ps (run r20), which is about 44 ps and 396 ps at 800 ps on the same wires. The
@@ -1047,12 +1089,15 @@ Ports
 ~~~~~
 
 Each port delay counts from the mean clock arrival at the block's registers, as the
-sign-off's port budgets do. The timer takes that reference arrival late and the port
-register's own arrival early, with no common path to credit between them, so a port path
-loses the derate of the whole insertion on both sides (45 ps at SS), as well as the
-register's own offset from the mean. An input then keeps the rest of the period less the
-register's setup, the uncertainty and the derates (98 ps). An output keeps it less the
-clock to QN of the register that drives it, the uncertainty and the derates (155 ps).
+sign-off's port budgets do, and the timer takes that reference arrival late. For an output
+it takes the launching register late as well, so the derate falls on both ends of the
+path and an output loses none of it, only its register's offset from the reference. In
+run r27 the reference arrives at 293.9 ps at SS with the derate and at 279.9 ps without.
+For an input the capturing register is taken early, so an input loses the derate of the
+whole insertion on both sides, 27.3 ps at SS. An output therefore keeps the period less
+its delay, the clock to QN of the register that drives it and the uncertainty. An input
+keeps the period less its delay, the register's setup, the uncertainty and the 27.3 ps.
+Both periods in the table take run r27's insertion.
 
 .. list-table:: Port budgets at SS, ps
    :header-rows: 1
@@ -1067,68 +1112,112 @@ clock to QN of the register that drives it, the uncertainty and the derates (155
      - 470
      - 471.2
      - 330.0
-     - 372.8
-     - 231.7
+     - 390.9
+     - 249.7
    * - ``req_ready`` out
      - 470
      - 471.2
      - 330.0
-     - 316.5
-     - 175.3
+     - 361.8
+     - 220.6
    * - ``rdreq_*`` out
      - 423
      - 518.2
      - 377.0
-     - 363.5
-     - 222.3
+     - 408.8
+     - 267.6
    * - ``rdreq_ready`` in
      - 423
      - 518.2
      - 377.0
-     - 419.8
-     - 278.7
+     - 437.9
+     - 296.7
    * - ``pld_*`` in
      - 376
      - 565.2
      - 424.0
-     - 466.8
-     - 325.7
+     - 484.9
+     - 343.7
    * - ``pld_tready`` out
      - 376
      - 565.2
      - 424.0
-     - 410.5
-     - 269.3
+     - 455.8
+     - 314.6
    * - ``pkt_*`` out
      - 376
      - 565.2
      - 424.0
-     - 410.5
-     - 269.3
+     - 455.8
+     - 314.6
    * - ``pkt_tready`` in
      - 376
      - 565.2
      - 424.0
-     - 466.8
-     - 325.7
+     - 484.9
+     - 343.7
    * - ``scan_in`` outside shift
      - 470, then 400
      - 471.2
      - 400.0
-     - 372.8
-     - 301.7
+     - 390.9
+     - 319.7
    * - ``scan_out`` outside shift
      - 470, then 400
      - 471.2
      - 400.0
-     - 316.5
-     - 245.3
+     - 361.8
+     - 290.6
+
+Sign-off agrees with the table. ``rdreq_addr[1]`` in run r27 launches at 292.2 ps at SS,
+1.7 ps ahead of the reference. Its clock to QN takes 112.1 ps into 9.8 fF, and the INVx5,
+the BUFx6f and 64.7 ps of wire take 151.2 ps more. The table's 267.6 ps with the 81.4 ps
+of clock to QN and the 1.7 ps offset added back, less those 263.3 ps, leaves +87.4 ps.
+Sign-off reads +87.3 ps (arrival 555.5 ps against 642.9 ps required).
 
 The scan ports outside shift take half the core period, so their delay moves with it. The
 register port (5 ns of ``reg_clk``), the TAP (20 ns of ``tck``) and every port in shift
-(5 ns of the 10 ns shift clock) keep their budgets. ``req_ready`` and the ``rdreq_*``
-outputs keep the least, so the registers that drive them must stand under their pins on
-the north edge, with nothing but the pin buffer after them.
+(5 ns of the 10 ns shift clock) keep their budgets.
+
+In the table ``req_ready`` keeps the least room, and ``req_valid`` and ``req_data`` keep
+less than the ``rdreq_*`` outputs. Nothing in the flow places the registers that drive
+the ``rdreq_*`` outputs. In run r27 each of the 111 ``rdreq_*`` outputs is driven from a register 50 to
+171 um from its pin (median 99 um), through an inverter and one or two buffers.
+``rdreq_len[4]``'s register stands 136 um from its pin and keeps +53.2 ps, the group's
+worst. The port slack by group (``make port-slack``, run at every sign-off at SS and FF)
+reports each group's worst setup and hold slack, and sign-off fails on any negative one.
+
+Four inputs enter logic before their first flop:
+
+.. list-table:: Inputs that enter logic before a flop, run r27 at SS
+   :header-rows: 1
+
+   * - input
+     - logic it drives in the same cycle
+     - worst setup slack of its input group
+   * - ``pld_tvalid``
+     - staging's accept, then the bank conflict, ``read_issue``, the reservation and
+       ``count_next`` into ``u_staging.count_q`` (eight gates), the bank controls and the
+       input clock-gate enables
+     - +47.5 ps
+   * - ``req_valid``
+     - the request queue's accept, which chooses between the two stored counts formed
+       ahead, and the write valid
+     - +58.7 ps
+   * - ``pkt_tready``
+     - the enables of the output register and the skid register
+     - +63.1 ps
+   * - ``rdreq_ready``
+     - the next ``rdreq_valid`` alone
+     - +109.2 ps
+
+The tightest port group at SS is therefore the payload input, not an output.
+``pld_tvalid`` reaches ``u_staging.count_q[2]`` through eight gates and keeps +47.5 ps,
+against +53.2 ps for the read request outputs and +58.7 ps for the request inputs. The RTL
+fix is the one the request queue already has. Staging's count is formed ahead for both
+values of accept, so that ``pld_tvalid`` only chooses between them. We do not make it in
+release 1.5, because the port keeps +47.5 ps, and it stays among the release's open
+items.
 
 Failing paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1196,7 +1285,9 @@ Area
 ~~~~
 
 The outline is release 1.0's, fixed at RTL freeze by 46% utilization, and the floorplan
-check holds utilization at synthesis to 46% within one point. Synthesis at 800 ps keeps
+check holds utilization at synthesis to 46% within one point. Synthesis reports the
+Liberty area of its cells, while the floorplan check sums the cells' LEF outlines, which
+are about 1.3% larger, and the check's figure is the one held. Synthesis at 800 ps keeps
 its register and adder choices to the timing, so the area barely moves:
 
 .. list-table:: Synthesis, cells and macros over the 43,774 um\ :sup:`2` core
@@ -1204,25 +1295,29 @@ its register and adder choices to the timing, so the area barely moves:
 
    * - run
      - cells
-     - area with macros
-     - utilization at synthesis
+     - Liberty area with macros (synthesis)
+     - LEF area with macros (floorplan check)
+     - utilization at synthesis (floorplan check)
    * - release 1.4, 941 ps
      - 53,035
      - 19,830.2 um\ :sup:`2`
+     - 20,097.8 um\ :sup:`2`
      - 45.9%
    * - r26, 800 ps
      - 52,795
      - 19,847.6 um\ :sup:`2`
+     - netlist not kept
      - 46.0%
    * - r27, 800 ps with the RTL fixes
      - 53,280
      - 19,877.6 um\ :sup:`2`
+     - 20,145.2 um\ :sup:`2`
      - 46.0%
 
 The fixes add 88 flops (the checksum lanes, the end offset and the written-back PSN) and
-30 um\ :sup:`2`, against the 480 um\ :sup:`2` that the 47% ceiling leaves. Threshold
-voltage rather than size carries the rest of the timing: the repair moved more cells down
-in size than up.
+30 um\ :sup:`2` of Liberty area. Run r27's netlist leaves 428 um\ :sup:`2` of LEF area
+below the 47% ceiling. Threshold voltage rather than size carries the rest of the timing:
+the repair moved more cells down in size than up.
 
 Pipeline
 ~~~~~~~~
@@ -1237,21 +1332,34 @@ An added stage has these effects:
 
 * Latency. Any stage on the payload path makes it 10 cycles, the limit, and leaves none
   for a later change.
-* Staging reservation. A stage in the realigner or the ICRC, or a register between the
-  read-ahead buffer and the realigner, lies after the point where a beat's slot is freed.
-  A reservation still lasts ``L + 67`` cycles and the host latency bound stays 63 cycles.
-  A register on the returned slot (``stage_slot_free``, from staging in the datapath to the
-  gather walker in the control region) would lengthen every reservation to ``L + 68`` and
-  take a cycle off the bound, so the slot is returned from one register as now.
+* Staging reservation. A stage in the realigner or the ICRC, or a handshake stage between
+  the read-ahead buffer and the realigner, lies after the point where a beat's slot is
+  freed. A reservation still lasts ``L + 67`` cycles and the host latency bound stays
+  63 cycles. A register on the returned slot (``stage_slot_free``, from staging in the
+  datapath to the gather walker in the control region) would lengthen every reservation to
+  ``L + 68`` and take a cycle off the bound, so the slot is returned from one register as
+  now.
 * Back-pressure. The output holds one register and one skid register. Its ready to the
   ICRC is the skid register's empty flag, and the ICRC's ``advance`` (that ready, unless
   the ICRC sends an extra beat for a full last beat) holds the ICRC's delay line, its CRC
   path and the realigner in the same cycle. When ``pkt_tready`` falls, the beat on its way
   goes into the skid register, and from the next cycle every stage holds. One skid entry
-  therefore covers any depth behind it, as long as each added stage is enabled by
-  ``advance``. A free-running stage would need a further skid entry. The cost lies on
-  ``advance`` itself, which already enables the clock gates of the five delay-line stages
-  and the realigner, and gains two more gates of 256 bits with each stage.
+  therefore covers any depth of stages after the realigner's output register, as long as
+  each is enabled by ``advance``. A free-running stage would need a further skid entry.
+  The cost lies on ``advance`` itself, which already enables the clock gates of the five
+  delay-line stages and the realigner, and gains two more gates of 256 bits with each
+  stage.
+* Stages ahead of the realigner. The realigner pops staging's head when it emits a beat,
+  so a stage ahead of that emit must be a handshake stage with its own valid. A register
+  on ``head_data`` and ``head_valid`` enabled by ``advance`` alone would fail. While it
+  holds beat n, the realigner emits n and pops n from staging, and at the next edge the
+  register loads staging's head of that cycle, which is still n. Beat n would be sent
+  twice and beat n+1 popped unseen, and the packet would leave with an ICRC computed over
+  the wrong payload. The handshake stage pops the staging head when it is empty or when
+  the realigner takes its beat, and holds otherwise, whatever ``advance`` does. Only
+  stages after the realigner's output register may be enabled by ``advance`` alone. Any
+  RTL that adds such a stage runs the bench's ``latency`` and ``random`` tests, the
+  latter with ``pkt_tready`` stalls.
 
 Host side
 ~~~~~~~~~
@@ -1386,7 +1494,7 @@ The rest do not follow from the core period and stay as they are: ``trst_n`` to 
 of its own, because ``mbist`` times the core clock with the collar selects held by case
 analysis. The clock gates' enables are timed by the gates' own setup checks against the
 core clock. The port budgets count from the register nearest the mean clock arrival,
-which the sign-off's helper finds on each layout, so they hold no number of their own. We
+which the sign-off's constraints find on each layout, so they hold no number of their own. We
 read every SDC and found no value derived from 941 ps left.
 
 Flow at the new grade
