@@ -184,9 +184,10 @@ check-views:
 
 # RELEASED LAYOUT
 # A later metal fix edits the released layout as make rebuilds it, which must be the signed-off
-# DEF and netlist byte for byte. Their hashes are filled in here at each release.
-RELEASE_DEF_SHA256 =
-RELEASE_NETLIST_SHA256 =
+# DEF and netlist byte for byte. Their hashes are filled in here at each release, release
+# 1.5's from run r28's layout with its slew repair (run r29).
+RELEASE_DEF_SHA256 = cff05cc50aa5f4bf7d7c922eed5045bae2a2667a264f9cb1c96b0bce12e63dbc
+RELEASE_NETLIST_SHA256 = 831ec245357bc889e7fa37b426f2a7e627d7d5743a606e8f886e2f905a46f765
 
 .PHONY: release-hashes
 release-hashes: $(FLOW_BUILD)/6_final.odb
