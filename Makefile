@@ -290,15 +290,17 @@ check-spares:
 
 # SPARE REACH
 # Setup at SS of a path of release 1.2's depth, built from new cells of the spare kinds on a
-# layout and moved through a range of distances, with wires as the flow estimates them. The
-# spare check's reach and feed limits rest on its figures. About seven minutes on 6_final.
+# layout and moved through a range of distances, with signal wires calibrated on the extraction
+# of that layout (SIGNOFF_SPEF). The spare check's reach and feed limits rest on its figures.
+# About seven minutes on 6_final.
 SPARE_REACH_LOG = $(OWN_BUILD)/spare_reach/$(basename $(notdir $(SIGNOFF_DEF))).log
 
 .PHONY: spare-reach
 spare-reach:
 	@test -s "$(SIGNOFF_DEF)" || { echo "FAIL layout: '$(SIGNOFF_DEF)' is missing"; exit 1; }
+	@test -s "$(SIGNOFF_SPEF)" || { echo "FAIL parasitics: '$(SIGNOFF_SPEF)' is missing"; exit 1; }
 	@mkdir -p $(OWN_BUILD)/spare_reach
-	@SIGNOFF_DEF=$(SIGNOFF_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@SIGNOFF_DEF=$(SIGNOFF_DEF) SIGNOFF_SPEF=$(SIGNOFF_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OWN_PINNED) openroad -exit -no_init -threads 2 scripts/spare_reach.tcl > $(SPARE_REACH_LOG) 2>&1; \
-	    status=$$?; grep -E '^(LAYOUT|INPUT|WIRE|PATH|REACH|LONG|FAIL|SPARE REACH) ' $(SPARE_REACH_LOG); \
+	    status=$$?; grep -E '^(LAYOUT|CALIBRATION|INPUT|WIRE|CLOCK|PATH|REACH|LONG|FAIL|SPARE REACH) ' $(SPARE_REACH_LOG); \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SPARE_REACH_LOG))" != "SPARE REACH DONE" ]; then grep -q '^SPARE REACH' $(SPARE_REACH_LOG) || tail -3 $(SPARE_REACH_LOG); exit 1; fi

@@ -68,12 +68,13 @@ set clusters_expected [expr {$grid_columns * $grid_rows}]
 set sample_pitch 2.0
 
 # LIMITS
-# With every net of a path of release 1.2's depth at the feed limit, setup at SS at 800 ps
-# keeps about 100 ps at 45 um and turns negative past 54 um (make spare-reach), so the feed
-# limit is 45 um. The reach limit stays 5 um short of it, so that a register has more than
-# one spare of a kind in reach.
-set reach_limit 40.0
-set feed_limit 45.0
+# With every net of a path of release 1.2's depth at the feed limit, wires as the sign-off
+# extraction reads them and the clock margin between the latest and earliest register leaves
+# taken off, setup at SS at 800 ps keeps +28 ps at 40 um and turns negative past 42 um (make
+# spare-reach), so the feed limit is 40 um. The reach limit equals the feed limit, so that a
+# spare of each kind stands within one net's length of any position.
+set feed_limit 40.0
+set reach_limit $feed_limit
 
 # CELLS AND SPARES
 # Placed cells are counted as in the cell count: cells of LEF class CORE and its tie and
@@ -384,6 +385,7 @@ set registers {
     mig_req      u_datapath.u_header_builder.mig_req_q
     header_1     u_datapath.u_header_builder.g_header[1].data_q[78]
     header_2     u_datapath.u_header_builder.g_header[2].data_q[78]
+    dest_ip      u_datapath.u_header_builder.dest_ip_q[86]
     periodic_0   u_control.u_context_table.g_store[0].fields[257]
     periodic_1   u_control.u_context_table.g_store[1].fields[257]
     periodic_2   u_control.u_context_table.g_store[2].fields[257]
@@ -443,6 +445,35 @@ foreach label $migreq_gated {
     lappend migreq_change $label "hold loop AO22" AO22x1 $label "hold loop INV QN" INVx2 $label "hold loop INV enable" INVx2
 }
 
+# Each new net runs from a driver to one load, either a cell of the change by its place in the
+# list above or an existing register by label. Nets from other existing logic (write data,
+# enables, PSN bits, the scan chain) are left out, since their drivers are not placed by the
+# change.
+set migreq_nets {
+    0 13  1 13  2 14  3 14
+    13 15  14 15  16 15  15 17  17 18  18 19  19 35
+    4 5  5 7  5 10  dest_ip 6  6 7
+    7 9  8 9  9 header_1  10 12  11 12  12 header_2
+    20 21  21 22  22 0
+}
+foreach flop {0 1 2 3 4} {
+    set loop [expr {23 + 3 * $flop}]
+    lappend migreq_nets $flop [expr {$loop + 1}] [expr {$loop + 1}] $loop [expr {$loop + 2}] $loop $loop $flop
+}
+
+# The OA331 merge (cells 13 to 16) can stand with mig_req_q, where each context flop's QN runs
+# to it, or with the context registers, where only its output runs on to the OA22. Each
+# placement gives the cells that it moves and the registers that they must then reach.
+set migreq_placements {
+    "OA331 near mig_req_q"    {}
+    "OA331 near the contexts" {
+        13 {context_0 context_1}
+        14 {context_2 context_3}
+        15 {context_0 context_1 context_2 context_3}
+        16 {context_0 context_1 context_2 context_3}
+    }
+}
+
 # RELEASE 1.4'S CHANGE
 # The four stored bits with their loops, the two merges and the select's NOR2 stand with the
 # context registers that they read, and the PSN gates and the rule with ack_request_q. The
@@ -462,14 +493,24 @@ lappend ackreq_change \
     ack_request                                   "PSN bits 2, 3 NOR2"   NOR2x1 \
     ack_request                                   "PSN not 15 NAND2"     NAND2x1 \
     ack_request                                   "rule OAI22"           OAI22x1
+set ackreq_nets {
+    0 16  4 16  8 17  12 17  16 18  17 18  18 22
+    19 21  20 21  19 22  20 22  21 22  22 ack_request
+}
+foreach flop {0 4 8 12} {
+    lappend ackreq_nets $flop [expr {$flop + 2}] [expr {$flop + 2}] [expr {$flop + 1}] [expr {$flop + 3}] [expr {$flop + 1}] \
+        [expr {$flop + 1}] $flop
+}
 
 puts "FREE $quiet_count of [expr {$spare_cells - $ties}] spares drive no pin"
 
 # ASSIGNMENT
 # Candidates are the free spares of a cell's kinds within reach of every register that it
-# feeds, nearest first, less those that an earlier change has taken. Augmenting paths give
+# stands with, nearest first, less those that an earlier change has taken. Augmenting paths give
 # each cell a spare whenever a full assignment exists, which a nearest-first pick alone does
 # not.
+proc note {line} { lappend ::assign_lines $line }
+
 proc augment {cell} {
     global candidates_of owner visited
     foreach candidate $candidates_of($cell) {
@@ -521,7 +562,7 @@ proc assign_change {change} {
             dict incr result unassigned
             dict incr missing [join $kinds /]
             set candidates [llength $candidates_of($cell)]
-            puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" $register $role [join $kinds /] - \
+            note [format "ASSIGN %-40s %-22s %-16s %-24s %s" $register $role [join $kinds /] - \
                 [expr {$candidates ? "all $candidates free within $feed_limit um taken" : "none free within $feed_limit um"}]]
             continue
         }
@@ -532,7 +573,7 @@ proc assign_change {change} {
         set reach [lindex [lsearch -exact -inline -index 0 $candidates_of($cell) $inst] 1]
         regexp {^spare_[0-9]+_[0-9]+} [$inst getName] cluster
         dict set result clusters $cluster 1
-        puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" \
+        note [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" \
             $register $role [regsub {_ASAP7.*$} [[$inst getMaster] getName] {}] [$inst getName] $reach]
     }
     dict set result cells $cell_count
@@ -540,64 +581,194 @@ proc assign_change {change} {
     return $result
 }
 
-proc judge_change {item result {more ""}} {
-    set unassigned [dict get $result unassigned]
-    set cells [dict get $result cells]
-    judge $item [expr {$unassigned == 0}] \
-        "[expr {$cells - $unassigned}] of $cells cells on free spares within $::feed_limit um of their registers, from [dict size [dict get $result clusters]] clusters$more" \
-        [expr {$unassigned ? "short of [join [lmap {kinds number} [dict get $result missing] { string cat "$number $kinds" }] {, }]" : "fits"}]
-}
-
-set taken {}
-set migreq [assign_change $migreq_change]
-judge_change "assignment MigReq" $migreq
-set ackreq [assign_change $ackreq_change]
-
-# SELECT REPEATERS
-# Each repeater is the free BUFx2 within the feed limit of the last driver that stands
-# nearest the rule, until the rule is within the limit, so no spare drives a longer net.
-set repeaters {}
-set select_detail ""
-set roles [dict get $ackreq roles]
-if {![dict exists $roles "select NOR2"] || ![dict exists $roles "rule OAI22"]} {
-    set select_detail "select not placed, its NOR2 or rule has no spare"
-} else {
-    set target [centre [dict get $roles "rule OAI22"]]
-    set driver [centre [dict get $roles "select NOR2"]]
-    set select_length [distance $driver $target]
-    while {[distance $driver $target] > $feed_limit} {
-        set best ""
-        set best_left [distance $driver $target]
-        foreach inst [expr {[dict exists $free_spares BUFx2] ? [dict get $free_spares BUFx2] : {}}] {
-            if {[dict exists $taken $inst]} continue
-            set position [centre $inst]
-            if {[distance $driver $position] > $feed_limit} continue
-            set left [distance $position $target]
-            if {$left < $best_left} { set best $inst; set best_left $left }
-        }
-        if {$best eq ""} {
-            puts [format "ASSIGN %-40s %-22s %-16s %-24s %s" select "select repeater" BUFx2 - \
-                "none free within $feed_limit um that brings the select nearer the rule"]
-            dict incr ackreq unassigned
-            dict incr ackreq cells
-            set missing [dict get $ackreq missing]
-            dict incr missing BUFx2
-            dict set ackreq missing $missing
-            break
-        }
-        dict set taken $best 1
-        lappend repeaters $best
-        regexp {^spare_[0-9]+_[0-9]+} [$best getName] cluster
-        dict set ackreq clusters $cluster 1
-        puts [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" select "select repeater" BUFx2 [$best getName] \
-            [distance $driver [centre $best]]]
-        set driver [centre $best]
+# NET LENGTH
+# After the assignment every new net must also stand within the feed limit, from its driver to
+# its load. A longer net takes a chain of free BUFx2 repeaters with every hop within the feed
+# limit, the chain with the fewest repeaters and then the least wire. The search runs over all
+# free BUFx2, because a cluster moved off a macro can leave a straight run without a hop that
+# is short enough. The change fails where no chain is left.
+proc end_position {end} {
+    global assigned register_insts
+    if {[string is integer -strict $end]} {
+        if {![info exists assigned($end)]} { return "" }
+        return [centre $assigned($end)]
     }
-    set select_detail [format "select %.1f um with %d repeaters" $select_length [llength $repeaters]]
+    centre [dict get $register_insts $end]
 }
-dict incr ackreq cells [llength $repeaters]
-puts "ASSIGN [format %-40s select] $select_detail"
-judge_change "assignment AckReq" $ackreq ", $select_detail"
+proc end_name {change end} {
+    if {![string is integer -strict $end]} { return [short $end] }
+    lassign [lrange $change [expr {3 * $end}] [expr {3 * $end + 2}]] labels role
+    return "$role [join $labels +]"
+}
+proc repeater_chain {driver target} {
+    global free_spares feed_limit taken
+    set positions {}
+    foreach inst [expr {[dict exists $free_spares BUFx2] ? [dict get $free_spares BUFx2] : {}}] {
+        if {![dict exists $taken $inst]} { dict set positions $inst [centre $inst] }
+    }
+
+    # Each repeater costs far more than any wire, so the cost orders by count, then length.
+    set step 1e6
+    set cost {}
+    set previous {}
+    dict for {inst position} $positions {
+        set length [distance $driver $position]
+        if {$length <= $feed_limit} {
+            dict set cost $inst [expr {$step + $length}]
+            dict set previous $inst ""
+        }
+    }
+    set done {}
+    set last ""
+    set last_cost Inf
+    while 1 {
+        set current ""
+        set current_cost Inf
+        dict for {inst value} $cost {
+            if {![dict exists $done $inst] && $value < $current_cost} {
+                set current $inst
+                set current_cost $value
+            }
+        }
+        if {$current eq "" || $current_cost >= $last_cost} break
+        dict set done $current 1
+        set position [dict get $positions $current]
+        set left [distance $position $target]
+        if {$left <= $feed_limit} {
+            if {$current_cost + $left < $last_cost} {
+                set last $current
+                set last_cost [expr {$current_cost + $left}]
+            }
+            continue
+        }
+        dict for {inst other} $positions {
+            if {[dict exists $done $inst]} continue
+            set length [distance $position $other]
+            if {$length > $feed_limit} continue
+            set value [expr {$current_cost + $step + $length}]
+            if {![dict exists $cost $inst] || $value < [dict get $cost $inst]} {
+                dict set cost $inst $value
+                dict set previous $inst $current
+            }
+        }
+    }
+
+    set chain {}
+    for {set inst $last} {$inst ne ""} {set inst [dict get $previous $inst]} { set chain [linsert $chain 0 $inst] }
+    return $chain
+}
+
+proc repeat_nets {change nets result} {
+    global feed_limit taken
+    set longest 0.0
+    set repeater_count 0
+    set unchecked 0
+    foreach {from to} $nets {
+        set driver [end_position $from]
+        set target [end_position $to]
+        if {$driver eq "" || $target eq ""} { incr unchecked; continue }
+        set length [distance $driver $target]
+        if {$length <= $feed_limit} {
+            set longest [expr {max($longest, $length)}]
+            continue
+        }
+        set repeaters [repeater_chain $driver $target]
+        if {![llength $repeaters]} {
+            note [format "ASSIGN %-40s %-22s %-16s %-24s %s" "[end_name $change $from] net" repeater BUFx2 - \
+                "no chain of free ones within $feed_limit um of each other reaches [end_name $change $to]"]
+            dict incr result unassigned
+            dict incr result cells
+            set missing [dict get $result missing]
+            dict incr missing BUFx2
+            dict set result missing $missing
+            set longest [expr {max($longest, $length)}]
+            continue
+        }
+        foreach inst $repeaters {
+            set segment [distance $driver [centre $inst]]
+            set longest [expr {max($longest, $segment)}]
+            dict set taken $inst 1
+            regexp {^spare_[0-9]+_[0-9]+} [$inst getName] cluster
+            dict set result clusters $cluster 1
+            note [format "ASSIGN %-40s %-22s %-16s %-24s %5.1f um" "[end_name $change $from] net" repeater BUFx2 [$inst getName] $segment]
+            set driver [centre $inst]
+        }
+        set longest [expr {max($longest, [distance $driver $target])}]
+        note [format "ASSIGN %-40s %.1f um from %s with %d repeaters" "[end_name $change $from] net" $length [end_name $change $to] [llength $repeaters]]
+        incr repeater_count [llength $repeaters]
+        dict incr result cells [llength $repeaters]
+    }
+    dict set result repeaters $repeater_count
+    dict set result longest $longest
+    dict set result nets [expr {[llength $nets] / 2}]
+    dict set result unchecked $unchecked
+    return $result
+}
+
+proc change_detail {result} {
+    set unchecked [dict get $result unchecked]
+    format "%d of %d cells on free spares within %s um of their registers, %d of them repeaters, from %d clusters, longest of %d new nets %.1f um%s" \
+        [expr {[dict get $result cells] - [dict get $result unassigned]}] [dict get $result cells] $::feed_limit \
+        [dict get $result repeaters] [dict size [dict get $result clusters]] [dict get $result nets] [dict get $result longest] \
+        [expr {$unchecked ? ", $unchecked nets with an unassigned end unmeasured" : ""}]
+}
+proc fits {result} { expr {[dict get $result unassigned] == 0 && [dict get $result unchecked] == 0} }
+proc shortfall {result} {
+    if {[fits $result]} { return "fits" }
+    if {![dict get $result unassigned]} { return "unmeasured nets" }
+    return "short of [join [lmap {kinds number} [dict get $result missing] { string cat "$number $kinds" }] {, }]"
+}
+
+proc judge_change {item result {placement ""}} {
+    judge $item [fits $result] "[change_detail $result][expr {$placement eq "" ? "" : ", $placement"}]" [shortfall $result]
+}
+
+proc try_change {change nets} {
+    global taken assign_lines
+    set assign_lines {}
+    set result [assign_change $change]
+    set result [repeat_nets $change $nets $result]
+    dict set result lines $assign_lines
+    dict set result taken $taken
+    return $result
+}
+
+# MigReq is assigned once for each placement of its merge from the same free spares. The
+# placement that fits with the fewest repeaters is kept, the first on a tie. Where none fits,
+# the one with the fewest cells short is kept and judged.
+set taken {}
+set tried {}
+foreach {placement moves} $migreq_placements {
+    set taken {}
+    set change $migreq_change
+    dict for {cell labels} $moves { lset change [expr {3 * $cell}] $labels }
+    dict set tried $placement [try_change $change $migreq_nets]
+}
+set chosen ""
+dict for {placement result} $tried {
+    if {$chosen eq ""} {
+        set chosen $placement
+        continue
+    }
+    set best [dict get $tried $chosen]
+    if {[fits $best]} {
+        if {[fits $result] && [dict get $result repeaters] < [dict get $best repeaters]} { set chosen $placement }
+    } elseif {[fits $result] || [dict get $result unassigned] < [dict get $best unassigned]} {
+        set chosen $placement
+    }
+}
+set migreq [dict get $tried $chosen]
+set taken [dict get $migreq taken]
+foreach line [dict get $migreq lines] { puts $line }
+dict for {placement result} $tried {
+    puts [format "ASSIGN %-40s %s, %s%s" "MigReq $placement" [shortfall $result] [change_detail $result] \
+        [expr {$placement eq $chosen ? ", kept" : ""}]]
+}
+judge_change "assignment MigReq" $migreq $chosen
+
+set ackreq [try_change $ackreq_change $ackreq_nets]
+foreach line [dict get $ackreq lines] { puts $line }
+judge_change "assignment AckReq" $ackreq
 
 # CLOCK PIN MOVES
 # In place of a hold loop, the spare flop's clock pin can move onto the net at the gated

@@ -4,11 +4,12 @@ proc stop {what} {
     exit 1
 }
 
-foreach name {SIGNOFF_DEF PLATFORM_DIR} {
+foreach name {SIGNOFF_DEF SIGNOFF_SPEF PLATFORM_DIR} {
     if {![info exists ::env($name)]} { stop "read: $name is not set" }
 }
 set def_file $::env(SIGNOFF_DEF)
-foreach file [list $def_file flow/libraries.tcl constraints/func.sdc $::env(PLATFORM_DIR)/setRC.tcl] {
+set spef_file $::env(SIGNOFF_SPEF)
+foreach file [list $def_file $spef_file flow/libraries.tcl constraints/func.sdc $::env(PLATFORM_DIR)/setRC.tcl] {
     if {![file readable $file]} { stop "read: cannot read $file" }
 }
 
@@ -49,10 +50,89 @@ if {$tree_built} {
 set_operating_conditions -analysis_type on_chip_variation
 puts "INPUT func at SS, [expr {$tree_built ? "propagated clocks on the built tree" : "ideal clocks before the tree"}]"
 
+# CALIBRATION
+# The signal wire values are the medians, per um of Manhattan distance between the two cells'
+# centres as the spare check measures it, of the routed two-pin nets 40 to 60 um long in the
+# sign-off extraction of this layout. The placement estimate alone reads less capacitance
+# than those routes carry. Nets on a macro pin are left out, since a macro's centre is no
+# measure of its pin.
+set class_low 40.0
+set class_high 60.0
+proc plain {name} { string map {\\ {}} $name }
+set class_length {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} continue
+    if {[lsearch [lmap iterm $iterms { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
+    lassign [concat {*}[lmap iterm $iterms { centre [$iterm getInst] }]] x1 y1 x2 y2
+    set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    if {$length >= $class_low && $length <= $class_high} { dict set class_length [plain [$net getName]] $length }
+}
+if {[dict size $class_length] < 20} { stop "calibrate: [dict size $class_length] two-pin nets of $class_low to $class_high um in $def_file" }
+
+set channel [open $spef_file]
+set section header
+set code_of {}
+set net_cap {}
+set net_res {}
+set current ""
+set cap_unit ""
+set res_unit ""
+while {[gets $channel line] >= 0} {
+    switch -glob -- $line {
+        "\\*C_UNIT *" { set cap_unit [lrange $line 1 2]; continue }
+        "\\*R_UNIT *" { set res_unit [lrange $line 1 2]; continue }
+        "\\*NAME_MAP*" { set section map; continue }
+        "\\*D_NET *" {
+            set code [lindex $line 1]
+            set current [expr {[dict exists $code_of $code] ? [dict get $code_of $code] : ""}]
+            if {$current ne ""} { dict set net_cap $current [lindex $line 2]; dict set net_res $current 0.0 }
+            set section net
+            continue
+        }
+        "\\*RES*" { set section [expr {$current eq "" ? "net" : "res"}]; continue }
+        "\\*END*" { set section between; set current ""; continue }
+        "\\**" { if {$section eq "res"} { set section net } }
+    }
+    if {$section eq "map"} {
+        if {[llength $line] == 2 && [dict exists $class_length [plain [lindex $line 1]]]} {
+            dict set code_of [lindex $line 0] [plain [lindex $line 1]]
+        }
+    } elseif {$section eq "res" && [llength $line] == 4} {
+        dict set net_res $current [expr {[dict get $net_res $current] + [lindex $line 3]}]
+    }
+}
+close $channel
+if {$cap_unit ne "1 PF" || $res_unit ne "1 OHM"} { stop "calibrate: $spef_file has C_UNIT '$cap_unit' and R_UNIT '$res_unit', not 1 PF and 1 OHM" }
+if {[dict size $net_cap] < 20} { stop "calibrate: [dict size $net_cap] of [dict size $class_length] nets of the class found in $spef_file" }
+
+proc quantile {values fraction} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]
+}
+set cap_per_um {}
+set res_per_um {}
+dict for {name cap} $net_cap {
+    set length [dict get $class_length $name]
+    lappend cap_per_um [expr {1000.0 * $cap / $length}]
+    lappend res_per_um [expr {[dict get $net_res $name] / $length}]
+}
+set wire_cap [quantile $cap_per_um 0.5]
+set wire_res [quantile $res_per_um 0.5]
+puts [format "CALIBRATION %d routed two-pin nets of %.0f to %.0f um in %s (%d in the layout)" \
+    [dict size $net_cap] $class_low $class_high $spef_file [dict size $class_length]]
+puts [format "CALIBRATION capacitance per um: median %.3f fF, 10th percentile %.3f, 90th percentile %.3f" \
+    $wire_cap [quantile $cap_per_um 0.1] [quantile $cap_per_um 0.9]]
+puts [format "CALIBRATION resistance per um: median %.1f ohm, 10th percentile %.1f, 90th percentile %.1f" \
+    $wire_res [quantile $res_per_um 0.1] [quantile $res_per_um 0.9]]
+
 # WIRES
-# Every net is estimated from placement as the flow estimates it, with the platform's values.
+# Every net is estimated from placement with the calibrated signal values, and the clock as the
+# flow estimates it.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance [expr {$wire_res / 1000.0}] -capacitance $wire_cap
 
 # PATH
 # Release 1.2's change strings these kinds between a context flop and the header register (its
@@ -193,6 +273,33 @@ proc worst_slew {} {
     return $worst
 }
 
+# CLOCK MARGIN
+# The model's flops share one leaf, but a change's flops stand on leaves of their own. Its setup
+# must therefore keep the latest rising clock arrival at any register less the earliest, each
+# with its 5% derate, which holds the skew between leaves, the derate of the branches that they
+# do not share and the spread of the spare flops' leaves. The common trunk's derate is counted
+# as well, so the margin errs on the safe side.
+set late {}
+set early {}
+set spare_late {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    set late_arrival [get_property $pin arrival_max_rise]
+    set early_arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late_arrival] || ![string is double -strict $early_arrival]} continue
+    lappend late $late_arrival
+    lappend early $early_arrival
+    if {[string match spare_*_sdfh_* [get_full_name [get_cells -of_objects $pin]]]} { lappend spare_late $late_arrival }
+}
+if {[llength $late] < 100 || [llength $spare_late] != [llength $spare_flops]} {
+    stop "time: clock arrivals at [llength $late] register clock pins, [llength $spare_late] of [llength $spare_flops] spare flops"
+}
+set clock_margin [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+puts [format "CLOCK %d register clock pins on clk, rising arrival late %.1f to %.1f ps, early from %.1f ps" \
+    [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+puts [format "CLOCK spare flops: %d, late arrival spread %.1f ps" [llength $spare_late] \
+    [expr {[tcl::mathfunc::max {*}$spare_late] - [tcl::mathfunc::min {*}$spare_late]}]]
+puts [format "CLOCK margin, latest late arrival less earliest early arrival: %.1f ps" $clock_margin]
+
 # SLOWEST INPUTS
 # Each gate takes the path on its slowest input, found by timing each input in turn on the
 # spread path at 50 um. An input left open keeps the slew of its last net, so every trial
@@ -221,19 +328,22 @@ foreach gate $gates net [lrange $path_nets 0 end-1] {
 sta::delays_invalid
 
 # SLACK AGAINST DISTANCE
-set distances {10 20 30 40 45 50 55 60 70 80 100 120 150}
+# Net setup is the model's slack less the clock margin, and it alone decides the reach.
+set distances {10 20 25 30 35 40 45 50 55 60 70 80 100 120 150}
 set positive {cluster 0 spread 0}
 foreach geometry {cluster spread} {
     foreach distance $distances {
         place_path $geometry $distance
         set slack [path_slack]
-        if {$slack > 0 && $distance > [dict get $positive $geometry]} { dict set positive $geometry $distance }
-        puts [format "PATH %-7s %5.0f um  setup %+7.1f ps  worst slew %5.1f ps" $geometry $distance $slack [worst_slew]]
+        set net_slack [expr {$slack - $clock_margin}]
+        if {$net_slack > 0 && $distance > [dict get $positive $geometry]} { dict set positive $geometry $distance }
+        puts [format "PATH %-7s %5.0f um  setup %+7.1f ps  less clock margin %+7.1f ps  worst slew %5.1f ps" \
+            $geometry $distance $slack $net_slack [worst_slew]]
     }
 }
 
 # LARGEST DISTANCE
-# Bisection to 0.5 um between the last distance with positive slack and the next.
+# Bisection to 0.5 um between the last distance with positive net setup and the next.
 foreach geometry {cluster spread} {
     set low [dict get $positive $geometry]
     set high ""
@@ -241,19 +351,19 @@ foreach geometry {cluster spread} {
         if {$distance > $low} { set high $distance; break }
     }
     if {$low == 0} {
-        puts "REACH $geometry no distance keeps setup positive"
+        puts "REACH $geometry no distance keeps setup less the clock margin positive"
         continue
     }
     if {$high eq ""} {
-        puts [format "REACH %-7s setup positive at every distance up to %.0f um" $geometry $low]
+        puts [format "REACH %-7s setup less the clock margin positive at every distance up to %.0f um" $geometry $low]
         continue
     }
     while {$high - $low > 0.5} {
         set middle [expr {($low + $high) / 2.0}]
         place_path $geometry $middle
-        if {[path_slack] > 0} { set low $middle } else { set high $middle }
+        if {[path_slack] - $clock_margin > 0} { set low $middle } else { set high $middle }
     }
-    puts [format "REACH %-7s largest distance with setup > 0: %.1f um" $geometry $low]
+    puts [format "REACH %-7s largest distance with setup less the clock margin > 0: %.1f um" $geometry $low]
 }
 
 # LONG NET
@@ -263,8 +373,9 @@ foreach geometry {cluster spread} {
 set length 170.0
 set loop_pin [dict get $path_pins $loop_gate]
 place_path local 0
-puts [format "LONG %-7s      every cell in one cluster                    setup %+7.1f ps  worst slew %5.1f ps" \
-    none [path_slack] [worst_slew]]
+set slack [path_slack]
+puts [format "LONG %-7s      every cell in one cluster                    setup %+7.1f ps  less clock margin %+7.1f ps  worst slew %5.1f ps" \
+    none $slack [expr {$slack - $clock_margin}] [worst_slew]]
 foreach kind {BUFx2 BUFx4 BUFx6f} {
     foreach count {1 3} {
         place_path local 0
@@ -284,8 +395,9 @@ foreach kind {BUFx2 BUFx4 BUFx6f} {
         }
         [$loop_gate findITerm $loop_pin] connect $driven
         estimate_path_nets
-        puts [format "LONG %-7s x %d  %3.0f um in segments of %4.1f um  setup %+7.1f ps  worst slew %5.1f ps" \
-            $kind $count $length [expr {$length / ($count + 1)}] [path_slack] [worst_slew]]
+        set slack [path_slack]
+        puts [format "LONG %-7s x %d  %3.0f um in segments of %4.1f um  setup %+7.1f ps  less clock margin %+7.1f ps  worst slew %5.1f ps" \
+            $kind $count $length [expr {$length / ($count + 1)}] $slack [expr {$slack - $clock_margin}] [worst_slew]]
         [$loop_gate findITerm $loop_pin] disconnect
         foreach net $extra_nets { odb::dbNet_destroy $net }
         foreach repeater $repeaters { odb::dbInst_destroy $repeater }
