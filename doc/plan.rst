@@ -1536,58 +1536,64 @@ period.
 ``make spare-reach`` builds a path of release 1.2's depth on the layout from new cells of
 the spare kinds (SDFHx1, NOR3, INV, OAI22, INV, NAND3, NAND2 and the AO22 of a hold loop
 into SDFHx1), each taken on its slowest input, and times it in func at SS with the 28 ps
-uncertainty, 5% OCV and the flow's wire estimate (32.3 ohm and 0.173 fF a micron). Both
-flops share one clock leaf, so skew is left to the margin. With the six gates in one
-cluster d away, two nets are d long. With every gate in a cluster of its own, all eight
-nets are, which is the worst that an assignment within d allows:
+uncertainty and 5% OCV. Its wires take the median resistance and capacitance a micron of
+the layout's own routed two-pin nets 40 to 60 um long, read from the extraction: on run
+r28's layout 337 nets give 0.199 fF and 22.6 ohm a micron (0.139 to 0.298 fF between the
+10th and 90th percentiles), where the placement estimate has 0.173 fF and 32.3 ohm. Both
+flops of the path share one clock leaf, so the spread of the core clock at SS, from the
+earliest early to the latest late rising arrival over all register clock pins (86.7 ps), is
+taken off the slack. With every gate in a cluster of its own, all eight nets are d long:
 
-.. list-table:: Setup at SS of a release 1.2 path with its spares d away, ps (run r27's layout)
+.. list-table:: Setup at SS of a release 1.2 path with every net d long, ps (run r28's layout)
    :header-rows: 1
 
    * - d (um)
      - 20
      - 30
+     - 35
      - 40
      - 45
      - 50
-     - 55
-     - 60
-   * - gates in one cluster
-     - +492.9
-     - +463.7
-     - +434.7
-     - +419.9
-     - +404.9
-     - +389.9
-     - +374.7
-   * - every net d long
-     - +367.5
-     - +263.2
-     - +156.3
-     - +101.3
-     - +45.0
-     - -13.7
-     - -68.7
+   * - slack
+     - +344.8
+     - +231.5
+     - +173.3
+     - +114.3
+     - +54.3
+     - -7.1
+   * - less the clock spread
+     - +258.1
+     - +144.8
+     - +86.6
+     - +27.6
+     - -32.4
+     - -93.8
 
-The worst case reaches zero at 53.8 um. We hold an assignment to 45 um, where it keeps
-+101 ps, three times the core's skew at SS (33 ps) with the spare flops' own spread
-(at most 23 ps) on top, and the reach of every kind to 40 um, so that a cell of the change
-finds a spare of each kind with some room to choose. The 14 x 4 grid gives 39.3 um at
-worst (at the north end of the channel between ``u_rq_ram2`` and ``u_stage_b0_lo``), so
-the grid stays. A long new net takes BUFx2 repeaters no more than 45 um apart: a 170 um
-net with three of them keeps +334 ps in the same path, so the cluster gains no stronger
-repeater kind. A BUFx6f would gain 31 to 57 ps on such a net, which is not needed.
+The path reaches zero at 42.2 um, so every new net of a change is held to 40 um (the feed
+limit), and a longer one takes BUFx2 repeaters at most 40 um apart. A 170 um net with three
+of them keeps +232 ps after the clock spread, so the cluster gains no stronger repeater
+kind. The reach of every kind is held to the same 40 um, so that a spare of each kind
+stands within one net's length of any position. The 14 x 4 grid gives 39.3 um at worst (at
+the north end of the channel between ``u_rq_ram2`` and ``u_stage_b0_lo``), with 0.7 um to
+spare, so the grid stays, and a cluster moved further by a floorplan change would break the
+rule.
 
 Release 1.4's hold mends used 78 delay cells under the staging macros and left 90 of
 release 1.3's 168 hold ends with none in reach. The clusters within one grid pitch of the
 staging and request queue macros (27 of the 56, found by query of those macros) take a
-fifth row of 8 HB1xp67 and 4 HB3xp67. The reserve grows from 1,344 to 1,668 cells (2.7%
-of the placed cells and 193 um\ :sup:`2`, 0.05 points of the core more than before).
+fifth row of 8 HB1xp67 and 4 HB3xp67. The reserve grows from 1,344 to 1,668 cells (2.5% of
+the placed cells and 193 um\ :sup:`2`, 0.05 points of the core more than before).
 Replayed on release 1.3's 168 hold ends, found by name in run r27's layout, with release
 1.4's nearest-first rule (a script outside the repository), the old reserve mends 72 and
 the new one all 168.
 
-The spare check assigns release 1.2's change (38 cells) first and release 1.4's (23 cells
-and a BUFx2 every 45 um of its select) on the spares that are left, both within 45 um of
-their registers. On run r28's spare stage both fit: 38 of 38 from 8
-clusters, and 26 of 26 from 5 clusters with a 143 um select and three repeaters.
+The spare check assigns release 1.2's change first and release 1.4's on the spares that are
+left. Each cell stands within 40 um of the registers it feeds, every new net (cell to cell,
+and to and from existing registers) is held within 40 um by chains of free BUFx2, and the
+repeaters count as cells of the change. Release 1.2's OA331 merge is tried near
+``mig_req_q`` and near the four contexts' registers. On run r28's layout the merge near
+``mig_req_q`` is one NOR3 and one BUFx2 short, because each of the four context flops'
+outputs would run 118 to 138 um to it. Near the contexts it fits: 50 cells, 12 of them
+repeaters, from 14 clusters, the merge's one output running 140 um through six repeaters.
+Release 1.4's change fits in 27 cells, 4 of them repeaters on its 143 um select, from 7
+clusters.
