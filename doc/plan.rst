@@ -676,8 +676,10 @@ Checks
 ``scripts/check_spares.tcl`` measures the spares on a layout: the count of each kind
 against 56 times the cluster, the share of the cells and of the cell area, the largest
 distance from a standard-cell position (sampled every 2 um over the rows) to the nearest
-spare of each kind against 45 um, and an assignment of release 1.2's change, hold loops
-included, onto free spares within 50 um of the registers that they would feed: the
+spare of each kind against 40 um (45 um before release 1.5), and an assignment of release
+1.2's change, hold loops included, onto free spares within 40 um (50 um before release 1.5)
+of the registers that they would feed, every new net held within 40 um by repeaters from
+release 1.5 on, and of release 1.4's change after it. Release 1.2's registers are the
 ``fields[256]`` flops of the four contexts and ``mig_req_q`` and ``data_q[78]`` in the
 header builder. It fails when a kind is short, a distance is over its limit or a cell of
 the change finds no spare in reach. On a layout where a fix has used spares, it counts the
