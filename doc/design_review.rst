@@ -12,7 +12,10 @@ requirements and that section, worked cases through it on release 1.3's placemen
 added findings 36 to 47. A reader who had no part in release 1.4 (periodic AckReq as a
 metal-only fix on release 1.3's spares) had the requirements, the section Spare cells, the
 change and the new plan section, and added findings 48 to 51; findings 52 to 58 came up
-while the fix was built. Each row gives the failing case, its severity, the fix now in
+while the fix was built. For release 1.5 (the 1.25 GHz speed grade), findings 59 to 62 are
+the cases known before the work began, and a reader who had no part in the plan's section
+for the grade had the requirements, the plan, the job and the first layouts at 800 ps,
+worked cases through the section and added findings 63 to 71. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -515,3 +518,136 @@ named by their ``+test`` argument.
      - the workload run (48 cycles); a sweep of the host latency from 2 to 80 cycles on a
        copy of the bench, outside the repository, since the locked bench fixes the latency
        at 48 and no project check can fail at the bound
+   * - 63
+     - The cycle budget takes the mean insertion as 453 ps at SS and 361 ps at FF from the
+       project's skew check, which reads the falling edge (finding 64). Run r27's rising-edge
+       insertion is 261.0 to 297.3 ps at SS (mean 273.1 ps, the sign-off's own clock arrival
+       figure) and 149.4 to 174.5 ps at FF (mean 162.0 ps). The derate terms are then 27.3 ps
+       at SS, not 45.3 ps, and 16.2 ps at FF, not 36.1 ps. Logic keeps 601.9 ps, not
+       583.8 ps, and a pair parting at the root with no logic is bounded at -22.9 ps, not
+       -43.8 ps. On run r27's sign-off parasitics, 24 flop pairs whose clocks part at
+       ``clkbuf_0_clk`` and whose QN drives the next SI directly read +6.7 to +39.5 ps of hold
+       at FF, none with a hold cell (worst ``u_av_ram.read_data[176]`` to ``read_data[222]``,
+       4.1 um apart). The plan says such a pair needs about 44 ps of delay.
+     - moderate
+     - The cycle budget tables are derived again from the rising-edge insertion (273 ps
+       at SS and 162 ps at FF in run r27), and the FF row is a bound that the routed repair
+       checks, not delay that every root pair needs.
+     - the skew check on the rising edge and sign-off hold at FF in every mode (run r29)
+   * - 64
+     - ``scripts/check_clock_skew.tcl`` takes ``sta::vertex_worst_arrival_path max`` at each
+       clock pin. That is the falling edge, so each pin reads (early rise + 400 ps + late
+       fall) / 2 at 800 ps. On run r27 it reports 33.1 ps over 462.6 to 495.7 ps at SS. The
+       rising edge, taken midway between early and late, gives 36.4 ps over 261.0 to
+       297.3 ps (FF: 26.8 ps reported, 25.2 ps on the rising edge). A tree whose rising edges
+       spread more than its falling edges passes with a low figure, and every insertion delay
+       quoted from the check is half a period high.
+     - moderate
+     - The check reads the early and late arrival of each pin's rising edge from the rising
+       edge of ``clk``. On run r28's layout it gives 32.6 ps at SS over 262.8 to 295.5 ps,
+       and 22.8 ps at FF. No test layout with differing rise and fall skews was made; the
+       slowed-buffer fault still fails the check.
+     - ``make clock-skew`` (run r29); the fault ``clock_buffer_slowed``
+   * - 65
+     - The port section charges every port the derate of the whole insertion on both sides.
+       For an output the timer takes the launching register late and the reference register
+       late as well (run r27: reference arrival 293.9 ps with the derate, 279.9 ps without),
+       so an output loses no derate. ``rdreq_addr[1]`` in run r27 at SS launches at 292.2 ps,
+       arrives at 555.5 ps against 642.9 ps required and keeps +87.3 ps. The table leaves
+       222.3 ps after 81.4 ps of clock to QN, which predicts +40.4 ps for the same cells (QN
+       112.1 ps at 9.8 fF, then 151.2 ps through INVx5, BUFx6f and 64.7 ps of wire). With
+       267.6 ps left, the same sum gives +87.4 ps, and for ``rdreq_len[4]`` +53.2 ps, as
+       sign-off reads them. Inputs lose 27.3 ps of derate at SS, not 45 ps.
+     - moderate
+     - The port table is derived again: outputs keep the period less the delay, clock to
+       QN and uncertainty, inputs the period less the delay, setup, uncertainty and 27.3 ps,
+       with the ``rdreq_addr[1]`` path worked through against sign-off's +87.3 ps.
+     - ``make port-slack`` at SS and FF (runs r27 to r29)
+   * - 66
+     - The plan says the registers that drive ``req_ready`` and ``rdreq_*`` stand under their
+       pins with nothing but the pin buffer after them. In run r27 each of the 111 ``rdreq_*``
+       outputs is driven from a register 50 to 171 um from its pin (median 99 um), through an
+       inverter and one or two buffers. 94 of them stand at x 42 to 104 um, west of pins at
+       x 139 to 162 um, and 17 stand at the south edge. ``rdreq_len[4]``'s register is at
+       (108.1, 2.7) um, 136 um from its pin, and keeps +53.2 ps, the group's worst. Nothing in
+       the flow places these registers or checks where they stand.
+     - moderate
+     - The plan drops the statement and gives where the registers stand. ``make
+       port-slack`` reports each group's worst slack at every sign-off, and the sign-off's
+       port budgets fail a negative one; no margin is held beyond that, which stays a listed
+       weakness.
+     - ``make port-slack``; the sign-off's port budgets
+   * - 67
+     - The port table gives ``pld_*`` the most room of any input (325.7 ps), the section
+       names ``req_ready`` and ``rdreq_*`` as the tight ports, and the section Clocks says
+       every port is registered in its first flop. In run r27 the tightest port group at SS is
+       the payload input. ``pld_tvalid`` reaches ``u_staging.count_q[2]`` through eight gates
+       (accept, the bank conflict, ``read_issue``, ``reserve``, ``count_next``) and keeps
+       +47.5 ps, against +53.2 ps for the read request outputs and +58.7 ps for the request
+       inputs. ``pld_tvalid`` also drives the bank controls and the input clock-gate enables
+       in the same cycle, and ``req_valid``, ``rdreq_ready`` and ``pkt_tready`` also enter
+       logic before a flop.
+     - moderate
+     - The plan lists the four inputs that enter logic before a flop, with what they drive
+       and their slack. Forming the staging count ahead for both values of accept is the
+       fix at the cause; it is not made in release 1.5, where the payload inputs keep
+       +47.5 ps, and stays a listed item.
+     - ``make port-slack`` at SS (payload in)
+   * - 68
+     - The section Pipeline offers a register between the read-ahead buffer and the
+       realigner, and says that one skid entry covers any added stage enabled by ``advance``.
+       Take a register on ``head_data`` and ``head_valid`` enabled by ``advance``, with
+       ``head_pop`` still taken from the realigner's emit. In cycle t it holds beat n, the
+       realigner emits n and pops n from staging. At the next edge it loads staging's head of
+       cycle t, which is still n, so n is sent twice and n+1 is popped unseen, and the packet
+       leaves with an ICRC computed over the wrong payload.
+     - moderate
+     - The plan says that a stage ahead of the realigner's emit must be a handshake stage
+       with its own valid, and that only stages after the realigner's output register may
+       be enabled by ``advance`` alone. Release 1.5 adds no stage.
+     - bench ``latency`` and ``random`` on any RTL that adds the stage
+   * - 69
+     - The reach is derived with the placement estimate of 0.173 fF and 32.3 ohm a micron,
+       with both flops on one clock leaf. On run r27's sign-off parasitics, routed two-pin
+       nets of 40 to 60 um carry a median of 0.205 fF per micron of Manhattan length (90th
+       percentile 0.363 fF, 326 nets). The same model on run r28's layout gives the plan's
+       +101.4 ps at 45 um. At 0.205 fF a micron it gives +22.4 ps at 45 um and zero at
+       46.6 um, and with resistance and capacitance both 20% higher it gives +2.0 ps and zero
+       at 45.0 um. The margin must also hold the skew and the derate of the clock branches
+       that the two flops do not share, 36.4 ps and up to 27.3 ps at SS in run r27 (81.8 ps
+       by the plan's own cycle budget), and the 23 ps spread of the spare flops.
+     - serious
+     - ``make spare-reach`` takes its wires from the extraction of the layout's routed
+       two-pin nets of 40 to 60 um (0.199 fF and 22.6 ohm a micron on run r28's layout) and
+       takes the core clock's spread at SS (86.7 ps) off the slack. The path reaches zero
+       at 42.2 um, and the feed and reach limits are 40 um.
+     - ``make spare-reach`` on run r28's layout; the spare check (run r29)
+   * - 70
+     - Release 1.2's change, as the spare check assigns it (run r27, and the CI build of run
+       r28's spare stage), puts the four context flops by ``g_store[i].fields[256]`` (clusters
+       1, 3 and 1, 2, x 43 to 46 um). It puts the merge's NOR3, INV and OAI22 by ``mig_req_q``
+       (clusters 6, 3, 5, 3 and 4, 3, x 154 to 190 um). Each cell is held within 45 um of the
+       register that it feeds, not of the cell that drives it, so each context flop's QN runs
+       about 110 to 175 um to its merge gate with no repeater. Built at those spares'
+       positions with the reach model's estimate, ``spare_1_3_sdfh_1`` to ``spare_6_3_nor3_0``
+       (145 um) loads the x1 QN with 27.4 fF and slews 351 ps at SS (32.4 fF and 413 ps with
+       20% more resistance and capacitance). The sign-off limits are 23.04 fF and 320 ps.
+       Setup keeps +223 ps. The plan's statement that every net d long is the worst that an
+       assignment within d allows is false.
+     - serious
+     - The spare check holds every new net of a change within the feed limit with chains
+       of free BUFx2, counted as cells, and tries the merge near ``mig_req_q`` and near the
+       contexts. On run r28's layout the merge near the contexts fits: 50 cells, 12 of them
+       repeaters.
+     - the spare check, which fails when a chain of repeaters cannot be found (shown on a
+       layout without the spare BUFx2)
+   * - 71
+     - The area table gives run r27's synthesized area with macros as 19,877.6 um\ :sup:`2`
+       and 46.0% of the 43,774 um\ :sup:`2` core, but 19,877.6 um\ :sup:`2` is 45.4% of it.
+       The floorplan check's 46.0% sums LEF cell outlines (20,145.2 um\ :sup:`2` for run r27's
+       netlist), while the area column is the synthesis Liberty area. The room left to 47% is
+       428 um\ :sup:`2`, not the 480 um\ :sup:`2` counted from release 1.3's 45.9%.
+     - minor
+     - The area table gives the floorplan check's LEF-outline area beside the synthesis
+       area, and the room left to 47% (428 um\ :sup:`2`).
+     - the floorplan check (utilization at synthesis)
