@@ -12,10 +12,10 @@ requirements and that section, worked cases through it on release 1.3's placemen
 added findings 36 to 47. A reader who had no part in release 1.4 (periodic AckReq as a
 metal-only fix on release 1.3's spares) had the requirements, the section Spare cells, the
 change and the new plan section, and added findings 48 to 51; findings 52 to 58 came up
-while the fix was built. For release 1.5 (the 1.25 GHz speed grade), findings 59 to 62 are
+while the fix was built. For release 1.5 (the 1.25 GHz speed grade), findings 59 to 63 are
 the cases known before the work began, and a reader who had no part in the plan's section
 for the grade had the requirements, the plan, the job and the first layouts at 800 ps,
-worked cases through the section and added findings 63 to 71. Each row gives the failing case, its severity, the fix now in
+worked cases through the section and added findings 64 to 72. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -519,8 +519,20 @@ named by their ``+test`` argument.
        copy of the bench, outside the repository, since the locked bench fixes the latency
        at 48 and no project check can fail at the bound
    * - 63
+     - The spare reach (45 um, 50 um for an assignment) was derived from 260 ps of setup
+       slack at 941 ps. Release 1.4's AckReq path through 170 um of select and two BUFx2
+       read +113 ps at SS, which is -28 ps at 800 ps, while the distance-only assignment
+       would still pass, so the reserve would fail at the next metal fix with the base
+       layers frozen.
+     - serious
+     - The reach is derived again at 800 ps from a path of release 1.2's depth with setup at
+       SS shown positive (section Spare reserve at 800 ps), more delay cells stand where
+       release 1.4's mends emptied the reserve, and the spare check assigns both release
+       1.2's and release 1.4's changes within the new limits.
+     - the spare check's reach and both assignments on release 1.5's layout (run r29)
+   * - 64
      - The cycle budget takes the mean insertion as 453 ps at SS and 361 ps at FF from the
-       project's skew check, which reads the falling edge (finding 64). Run r27's rising-edge
+       project's skew check, which reads the falling edge (finding 65). Run r27's rising-edge
        insertion is 261.0 to 297.3 ps at SS (mean 273.1 ps, the sign-off's own clock arrival
        figure) and 149.4 to 174.5 ps at FF (mean 162.0 ps). The derate terms are then 27.3 ps
        at SS, not 45.3 ps, and 16.2 ps at FF, not 36.1 ps. Logic keeps 601.9 ps, not
@@ -534,7 +546,7 @@ named by their ``+test`` argument.
        at SS and 162 ps at FF in run r27), and the FF row is a bound that the routed repair
        checks, not delay that every root pair needs.
      - the skew check on the rising edge and sign-off hold at FF in every mode (run r29)
-   * - 64
+   * - 65
      - ``scripts/check_clock_skew.tcl`` takes ``sta::vertex_worst_arrival_path max`` at each
        clock pin. That is the falling edge, so each pin reads (early rise + 400 ps + late
        fall) / 2 at 800 ps. On run r27 it reports 33.1 ps over 462.6 to 495.7 ps at SS. The
@@ -548,7 +560,7 @@ named by their ``+test`` argument.
        and 22.8 ps at FF. No test layout with differing rise and fall skews was made; the
        slowed-buffer fault still fails the check.
      - ``make clock-skew`` (run r29); the fault ``clock_buffer_slowed``
-   * - 65
+   * - 66
      - The port section charges every port the derate of the whole insertion on both sides.
        For an output the timer takes the launching register late and the reference register
        late as well (run r27: reference arrival 293.9 ps with the derate, 279.9 ps without),
@@ -563,7 +575,7 @@ named by their ``+test`` argument.
        QN and uncertainty, inputs the period less the delay, setup, uncertainty and 27.3 ps,
        with the ``rdreq_addr[1]`` path worked through against sign-off's +87.3 ps.
      - ``make port-slack`` at SS and FF (runs r27 to r29)
-   * - 66
+   * - 67
      - The plan says the registers that drive ``req_ready`` and ``rdreq_*`` stand under their
        pins with nothing but the pin buffer after them. In run r27 each of the 111 ``rdreq_*``
        outputs is driven from a register 50 to 171 um from its pin (median 99 um), through an
@@ -577,7 +589,7 @@ named by their ``+test`` argument.
        port budgets fail a negative one; no margin is held beyond that, which stays a listed
        weakness.
      - ``make port-slack``; the sign-off's port budgets
-   * - 67
+   * - 68
      - The port table gives ``pld_*`` the most room of any input (325.7 ps), the section
        names ``req_ready`` and ``rdreq_*`` as the tight ports, and the section Clocks says
        every port is registered in its first flop. In run r27 the tightest port group at SS is
@@ -593,7 +605,7 @@ named by their ``+test`` argument.
        fix at the cause; it is not made in release 1.5, where the payload inputs keep
        +47.5 ps, and stays a listed item.
      - ``make port-slack`` at SS (payload in)
-   * - 68
+   * - 69
      - The section Pipeline offers a register between the read-ahead buffer and the
        realigner, and says that one skid entry covers any added stage enabled by ``advance``.
        Take a register on ``head_data`` and ``head_valid`` enabled by ``advance``, with
@@ -606,7 +618,7 @@ named by their ``+test`` argument.
        with its own valid, and that only stages after the realigner's output register may
        be enabled by ``advance`` alone. Release 1.5 adds no stage.
      - bench ``latency`` and ``random`` on any RTL that adds the stage
-   * - 69
+   * - 70
      - The reach is derived with the placement estimate of 0.173 fF and 32.3 ohm a micron,
        with both flops on one clock leaf. On run r27's sign-off parasitics, routed two-pin
        nets of 40 to 60 um carry a median of 0.205 fF per micron of Manhattan length (90th
@@ -622,7 +634,7 @@ named by their ``+test`` argument.
        takes the core clock's spread at SS (86.7 ps) off the slack. The path reaches zero
        at 42.2 um, and the feed and reach limits are 40 um.
      - ``make spare-reach`` on run r28's layout; the spare check (run r29)
-   * - 70
+   * - 71
      - Release 1.2's change, as the spare check assigns it (run r27, and the CI build of run
        r28's spare stage), puts the four context flops by ``g_store[i].fields[256]`` (clusters
        1, 3 and 1, 2, x 43 to 46 um). It puts the merge's NOR3, INV and OAI22 by ``mig_req_q``
@@ -641,7 +653,7 @@ named by their ``+test`` argument.
        repeaters.
      - the spare check, which fails when a chain of repeaters cannot be found (shown on a
        layout without the spare BUFx2)
-   * - 71
+   * - 72
      - The area table gives run r27's synthesized area with macros as 19,877.6 um\ :sup:`2`
        and 46.0% of the 43,774 um\ :sup:`2` core, but 19,877.6 um\ :sup:`2` is 45.4% of it.
        The floorplan check's 46.0% sums LEF cell outlines (20,145.2 um\ :sup:`2` for run r27's
