@@ -6,14 +6,17 @@ record says otherwise. A record of each run that decided something is beside thi
 
 ``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r20 (before that
 r14 and r10, and release 1.2's rows, now removed, in r17), and its ``caledonia_seg-eco``
-rows in run r23, and the sign-off's ``record``
+rows in run r23, both replaced in run r28 by release 1.5's, and the sign-off's ``record``
 check compares every later whole run with it. The pictures up to r14 are the routed block
 as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide. ``r16_eco_cells.png`` was
 drawn by release 1.2's ECO picture script with the signal wires hidden and a cross over
 each cell of the ECO, and ``r20_spares.png`` by ``flow/spares_picture.tcl``, with every
 spare cell marked in yellow on the routed block and the wires hidden. ``r23_eco.png`` was
-drawn by ``eco/picture.tcl`` and reduced to 1,000 pixels and 64 colours: the spares that
-release 1.4's fix uses are crossed and the nets that it routed again drawn in yellow.
+drawn by release 1.4's ``eco/picture.tcl`` and reduced to 1,000 pixels and 64 colours: the
+spares that release 1.4's fix uses are crossed and the nets that it routed again drawn in
+yellow. ``r28_routed.png`` is the routed block of release 1.5 as ``flow/picture.tcl`` draws
+it (the layout of run r28 with its slew fix, the one that run r29 rebuilt), reduced the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +302,13 @@ release 1.4's fix uses are crossed and the nets that it routed again drawn in ye
      - 0 (gcell edges over the adjusted capacity, with free tracks)
      - 0 (router); DRC deck clean
      - 11,049.7 cells; die 44,911
+   * - r28, release 1.5's recording run: hold repair at FF, new spares, views
+     - 75d9448
+     - GDS, views, whole sign-off with recording: SIGNOFF FAIL on two slew misses at SS
+       (28 passed, faults 23 of 23); own checks pass
+     - +38.4 (sign-off)
+     - 0
+     - +3.6 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,129.3 cells, 1,668 spares; die 44,911
