@@ -120,7 +120,7 @@ Clocks and resets
      - insertion delay at SS, TT, FF
    * - ``clk``
      - 800 ps (941.176 ps in releases 1.0 to 1.4)
-     - 508 to 545, 440 to 468, 401 to 427 ps
+     - 263 to 296, 198 to 222, 159 to 182 ps
    * - ``reg_clk``
      - 10 ns
      - from the Liberty views
@@ -128,8 +128,8 @@ Clocks and resets
      - 40 ns, 10 ns in shift
      - from the Liberty views
 
-The ``clk`` figures are the earliest and latest arrival over the register and macro clock
-pins, with routed parasitics, from run r20 (release 1.3). The three clocks are asynchronous to each
+The ``clk`` figures are the earliest and latest arrival of the rising edge over the register
+and macro clock pins, with routed parasitics, from release 1.5's layout (run r29). The three clocks are asynchronous to each
 other, and ``tck`` may stop in operation. The block's uncertainty budget is 28 ps for
 setup and 8 ps for hold on every clock.
 
@@ -256,8 +256,9 @@ Views
 -----
 
 ``make views`` builds every view under ``build/views`` from the final database, and fails
-if a view is missing, empty or malformed. Nothing built is committed. Releases 1.0 to 1.3
-share ports, pins, pin order and outline, so a copy of the block can change release
+if a view is missing, empty or malformed. Nothing built is committed. Releases 1.0 to 1.5
+share ports, pins, pin order and outline (release 1.5's pin order file equals release
+1.3's and 1.4's byte for byte), so a copy of the block can change release
 without a change to the chip's floorplan. The netlist, timing models, parasitics, chain
 description and the abstract's routing obstructions differ between releases.
 
