@@ -1275,11 +1275,12 @@ placement (worst +10.9 ps).
 
 The clock tree stage's timing repair then sizes cells and moves them between LVT and
 SLVT, with the tree's skew, 5% OCV and the uncertainty in. Run r26 reached routing with
-6.0% of its cells in SLVT, and run r27, with the fixes, with 2.2% (1,440 cells). SLVT
-cells count for the unit whose registers they feed (``make check-targets``): the
-realigner 290, the gather walker 251, the configuration memory 194, staging 180, the
-context table 127, the ICRC 119 and the header builder 107, the rest under 50 each. We use
-no useful skew and no blanket swap. Routing starts once the tree stage reads setup at SS
+6.0% of its cells in SLVT, and run r27, with the fixes, with 2.2% (1,440 cells). The
+released layout (runs r28 and r29, with the new spares and hold repair) has 3.7% (2,399
+cells, 1.7% of the cell area). SLVT cells count for the unit whose registers they feed
+(``make check-targets``): in the released layout the realigner 691, the gather walker 342,
+staging 266, the header builder 236, the ICRC 224, the configuration memory 219 and the
+context table 133, the rest under 70 each. We use no useful skew and no blanket swap. Routing starts once the tree stage reads setup at SS
 within about 5% of the period (40 ps). Run r27 read +28.1 ps there and +18.9 ps at global
 route.
 
