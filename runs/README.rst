@@ -312,3 +312,14 @@ way.
      - 0 (gcell edges over the adjusted capacity, with free tracks)
      - 0 (router); DRC deck clean
      - 11,129.3 cells, 1,668 spares; die 44,911
+   * - r29, release 1.5 from a clean checkout
+     - 09be5c9
+     - the flow, views, own checks, whole sign-off with the release bars and the lock
+       beside the checkout: SIGNOFF PASS (30 passed, lock 3 of 3, record 20 of 20, faults
+       23 of 23); own checks pass; DEF and netlist equal the recorded hashes
+     - +38.4
+     - 0
+     - +3.6 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,129.5 cells, 1,668 spares; die 44,911
