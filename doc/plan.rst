@@ -7,8 +7,9 @@ memory, cuts each message into packets at the path MTU, puts IPv4 or IPv6, UDP, 
 RETH and ImmDt headers ahead of the payload and appends the ICRC. The NIC carries two
 copies, one per port, so the block is laid out once.
 
-The block is built in ASAP7 at 1.0625 GHz (941.176 ps) at the slow corner (SS, 0.63 V,
-100 C) as one flat hardened level, ``caledonia_seg``, of about 53,000 standard cells and
+The block is built in ASAP7 at 1.25 GHz (800 ps) at the slow corner (SS, 0.63 V, 100 C)
+from release 1.5, and at 1.0625 GHz (941.176 ps) in releases 1.0 to 1.4, as one flat
+hardened level, ``caledonia_seg``, of about 53,000 standard cells and
 ten SRAM macros. A partition would add views, budgets and flat timing for no gain at this
 size, so there is one level. What is seen at the ports and registers is specified in the
 interface note, which this plan does not repeat.
@@ -214,7 +215,7 @@ Clocks
      - period
      - domain
    * - ``clk``
-     - 941.176 ps
+     - 800 ps (941.176 ps in releases 1.0 to 1.4)
      - everything but the register port and the TAP
    * - ``reg_clk``
      - 10 ns
@@ -235,12 +236,13 @@ skew over every register and macro clock pin of the ``clk`` domain at each corne
 clock gates lead their registers by design and are held by the gating checks instead.
 The macros' clock pins hang on the register tree, not on a tree of their own.
 
-The core cycle budget is tight for ASAP7 at SS. A flop's clock-to-output and setup take
-about 90 ps, the uncertainty 28 ps and the derates about 40 ps, which leaves about
-780 ps of logic and wire, or 14 levels of simple gates. Every output is driven from a
+The core cycle budget is tight for ASAP7 at SS. At 941 ps a flop's clock-to-output and
+setup take about 90 ps, the uncertainty 28 ps and the derates about 40 ps, which leaves
+about 780 ps of logic and wire, or 14 levels of simple gates. Release 1.5's budget at
+800 ps is derived in the section Speed grade 1.25 GHz. Every output is driven from a
 flop. Every input is registered in its first flop except four handshake inputs
 (``req_valid``, ``pld_tvalid``, ``rdreq_ready`` and ``pkt_tready``), which enter logic
-before it (section Speed grade 1.25 GHz). The input budgets leave 471 ps for
+before it (section Speed grade 1.25 GHz). At 941 ps the input budgets left 471 ps for
 ``req_*``, 518 ps for ``rdreq_*`` and 565 ps for ``pld_*`` and ``pkt_*`` from the pin to
 that flop, which covers the pin buffer and up to 100 um of wire.
 
