@@ -3,7 +3,7 @@ r27: the RTL fixes at 800 ps through the whole sign-off
 
 Run r27 is commit ``e6a9ef0`` (the four RTL fixes of run r26's failing classes) through
 the unchanged flow and ``make signoff``, on eight CPUs: 8 minutes to GDS and 68 minutes for
-the sign-off command and the project's own checks. The flow repeats exactly: a helper
+the sign-off command and the project's own checks. The flow repeats exactly: a second
 build of the same commit in another folder gave the same placement DEF and the same final
 timing.
 
