@@ -233,9 +233,8 @@ in a 50 um checkerboard over the block, VDD and VSS alternating, the first centr
 bump 25 um in from the south-west corner of the core, each rail fed on the M9 straps under
 its bumps. With that feed release 1.4 drops 1.70% on VDD and 1.60% on VSS at its measured
 heaviest load (run r23), against 2.4% for its share of the 3% limit at 1.25 times that
-load. At 1.25 GHz the load grows by about 12%, and we estimate 1.9 to 2.0% on VDD and 1.8
-to 1.9% on VSS with the grid unchanged, until release 1.5's routed sign-off gives its
-figures. The drop of the chip's grid above the bumps adds to these.
+load. Release 1.5, with the grid unchanged, drops 1.91% on VDD and 1.81% on VSS at its
+heaviest load at 1.25 GHz (run r29). The drop of the chip's grid above the bumps adds to these.
 
 Figures that are estimates
 --------------------------
@@ -245,11 +244,11 @@ corner. Every figure that rests on them is an estimate:
 
 * timing of paths that start or end at a macro (in release 1.3 the worst was 185 ps of
   setup slack into a macro and 537 ps out of one, func at SS, run r20);
-* the power figure. Release 1.4 draws 104.07 mW at the workload at TT and 1.0625 GHz (run
-  r23), of which 39.0 mW is the macros' own Liberty power and 30.0 mW the 3 mW that
-  sign-off charges each macro. At 1.25 GHz we estimate 116.9 mW (93.5 mW per GHz), since
-  the dynamic part, 72.7 mW, grows with the clock and the leakage and the 3 mW a macro do
-  not. The routed sign-off figure of release 1.5 replaces this estimate;
+* the power figure. Release 1.5 draws 115.56 mW at the workload at TT and 1.25 GHz (92.4 mW
+  per GHz; leakage 1.40 mW, clock 8.06 mW; run r29), against 104.07 mW at 1.0625 GHz for
+  release 1.4 (run r23). Of release 1.4's figure 39.0 mW is the macros' own Liberty power
+  and 30.0 mW the 3 mW that sign-off charges each macro, which does not grow with the
+  clock;
 * the static drop figures, which charge each macro its Liberty power plus 3 mW.
 
 Views
