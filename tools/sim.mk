@@ -17,6 +17,41 @@ xcheck-rtl: $(SIM_BUILD)/xcheck_rtl.f
 	    || { grep -m5 ERROR xcheck_rtl.log; tail -3 xcheck_rtl.log; exit 1; }
 	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_rtl.log
 
+# RATE SWEEP OVER HOST LATENCIES
+# Four runs go side by side, each over a slice of the latencies on one simulation thread.
+RATE_BUILD ?= $(SIM_BUILD)/rate_sweep
+RATE_SLICES = 1-16 17-32 33-48 49-63
+RATE_PATTERNS = 9
+
+$(RATE_BUILD)/rate_sweep.f: $(RTL_FILES) $(MACRO_MODELS) tb/caledonia_seg_tb_pkg.sv tb/rate_sweep_tb.sv
+	@mkdir -p $(RATE_BUILD)
+	@for file in $(RTL_FILES) $(MACRO_MODELS) tb/caledonia_seg_tb_pkg.sv tb/rate_sweep_tb.sv; do echo $(CURDIR)/$$file; done > $@
+	@echo $(CELL_SEQ_MODEL) >> $@
+
+.PHONY: rate-sweep
+rate-sweep: $(RATE_BUILD)/rate_sweep.f
+	@cd $(RATE_BUILD) && rm -f rate_*.log rate_sweep.txt; \
+	pids=""; \
+	for slice in $(RATE_SLICES); do \
+	    $(POPPY) sim --threads 1 --build-threads 1 -f rate_sweep.f --top rate_sweep_tb --seed 1 \
+	        +period_ns=$(CORE_PERIOD_NS) +latency_first=$${slice%-*} +latency_last=$${slice#*-} > rate_$$slice.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	phases=0; \
+	for slice in $(RATE_SLICES); do \
+	    phases=$$((phases + ($${slice#*-} - $${slice%-*} + 1) * $(RATE_PATTERNS))); \
+	    grep '^RATE L=' rate_$$slice.log >> rate_sweep.txt; \
+	    grep -E '^ERROR' rate_$$slice.log; \
+	    grep -E '^RATE (PASS|FAIL)' rate_$$slice.log || { echo "rate_$$slice.log has no final line"; tail -3 rate_$$slice.log; failed=1; }; \
+	    grep -q '^RATE PASS' rate_$$slice.log || failed=1; \
+	done; \
+	lines=$$(wc -l < rate_sweep.txt); \
+	[ $$lines -eq $$phases ] || { echo "$$lines of $$phases phases reported"; failed=1; }; \
+	if [ $$failed -ne 0 ]; then echo "RATE SWEEP FAIL ($(RATE_BUILD)/rate_sweep.txt)"; exit 1; fi; \
+	echo "RATE SWEEP PASS $$phases phases ($(RATE_BUILD)/rate_sweep.txt)"
+
 # NETLIST SIMULATION
 # The netlist runs in four states from unknown, with cells modelled without delay.
 NETLIST_SIM = $(OWN_PINNED) $(POPPY) sim --threads 6 -nospecify
