@@ -31,6 +31,7 @@ SUB_MAKE = $(MAKE) --no-print-directory
 signoff: flow-gds views
 	@mkdir -p $(OWN_BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(SUB_MAKE) xcheck-rtl || echo xcheck-rtl >> $(SIGNOFF_FAILED)
+	$(SUB_MAKE) rate-sweep || echo rate-sweep >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || echo signoff >> $(SIGNOFF_FAILED)
 	$(SUB_MAKE) path-report || echo path-report >> $(SIGNOFF_FAILED)
@@ -182,7 +183,7 @@ hold-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CHECK_STEPS = signoff-ci test-model xcheck-rtl flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
+CHECK_STEPS = signoff-ci test-model xcheck-rtl rate-sweep flow-ci equivalence check-floorplan check-floorplan-fails signoff-early
 
 .PHONY: check
 check:
