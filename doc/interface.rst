@@ -167,7 +167,7 @@ Configuration memories
 Three memories hold configuration. Software loads the QP contexts and address vectors
 through the register port. Gather entries are written by gather-entry write requests
 or through the register port. None of the three is cleared by a reset. Memory BIST
-erases them (see `Memory BIST`_).
+erases those that a run tests (see `Memory BIST`_).
 
 .. list-table:: QP context, 256 entries of 128 bits
    :header-rows: 1
@@ -384,12 +384,15 @@ Order
 
 * Requests are taken in order, and intake allocates contexts in request order.
 * Packets of one queue pair leave in PSN order, and the packets of two messages of one
-  queue pair never interleave: a message starts after the previous message of its queue
-  pair has sent its last packet.
+  queue pair never interleave. A message's first packet leaves on ``pkt_*`` after the
+  previous message's last packet, and its host reads may be issued before that.
 * Packets of messages on different queue pairs interleave at packet granularity. The
-  segmenter picks among the messages that may send next in round-robin order. Which free
-  context intake allocates, and so how packets of different queue pairs interleave, is
-  free. Order is defined only within a queue pair.
+  segmenter picks among the messages that may send next in round-robin order. A message
+  is not among them from its pick until its context update is written, and then waits for
+  the next round, so another message can send at most twice between two of its packets.
+  Up to 18 packets already cut leave ahead of a newly allocated message's first packet.
+  Which free context intake allocates, and so how packets of different queue pairs
+  interleave, is free. Order is defined only within a queue pair.
 * Up to ``NUM_CONTEXTS`` messages (4 in this build) are active at once. Intake waits for
   a free context.
 
@@ -403,7 +406,8 @@ last read. A message's gather list starts at its first gather entry and continue
 the next index (modulo 256). Entries of length zero are skipped. If a message is longer
 than its gather list, the rest is read from the list's last entry (first entry plus
 count minus one, modulo 256), starting after its length, even when that length is zero.
-A packet without payload has no read.
+Within one packet, that entry's own bytes and those past its length are one read. A
+packet without payload has no read.
 
 The host returns the payload in read order as one packed byte stream for each packet:
 the packet's payload starts at byte 0 of a beat, each read continues at the byte after
@@ -439,7 +443,8 @@ Rate and latency
 * Without contention (``pkt_tready`` high and no other packet queued ahead), every byte
   of a payload beat leaves on ``pkt_*`` at most 10 cycles after the beat was accepted on
   ``pld_*``. The count is the number of ``clk`` edges from the one that accepts the beat
-  to the one that takes the output beat holding its last byte.
+  to the one that takes the output beat holding its last byte. Where the packet's next
+  payload beat is accepted later, the count runs from that beat.
 
 Register port
 -------------
@@ -447,9 +452,13 @@ Register port
 The register port is a four-phase request/acknowledge port on ``reg_clk``. The master
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them
 until ``reg_ack`` is high. The block raises ``reg_ack`` when the access is done, with
-``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls. It lowers
-``reg_ack`` on the second rising edge of ``reg_clk`` after ``reg_req`` falls. A new
-request may start once ``reg_ack`` is low.
+``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls. Every access but
+a command to memories 0 to 2 raises ``reg_ack`` on the second rising edge of ``reg_clk``
+after ``reg_req`` rises. Such a command, while the core is active, raises it within six
+edges. A request that is already high at the third rising edge of ``reg_clk`` after
+``reg_rst_n`` is sampled high counts as rising at that edge. The block lowers ``reg_ack``
+on the second rising edge of ``reg_clk`` after ``reg_req`` falls. A new request may start
+once ``reg_ack`` is low.
 
 Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is ignored.
 
@@ -467,14 +476,15 @@ Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is ignored.
        ``reg_rst_n``
    * - 0x0020
      - CMD
-     - write
+     - write, reads return 0
      - ``[7:0]`` entry index, ``[9:8]`` memory (0 QP context, 1 address vector, 2 gather
        entry, 3 none), ``[16]`` 1 to write the holding register to the entry, 0 to read
-       the entry into the holding register
+       the entry into the holding register. Other bits are ignored.
    * - 0x0024
      - STATUS
      - read
-     - ``[0]`` core active: the core is out of reset and not held by memory BIST
+     - ``[0]`` core active: the core is out of reset and not held by memory BIST.
+       ``[31:1]`` read 0.
    * - other
      -
      - read, write
@@ -484,8 +494,8 @@ A CMD write is acknowledged only once the command has taken effect in the core. 
 command writes the whole entry at once, so no entry is ever seen half written. A read
 command loads the entry into HOLD0 upwards and clears the holding register's bits above
 the entry's width. The index of an address vector is ``[5:0]``. A command to memory 3 is
-acknowledged at once and does nothing. While the core is in reset, or held by memory
-BIST, a command waits for it.
+acknowledged at once and does nothing, also while the core is in reset or held. Any other
+command waits while the core is in reset or held by memory BIST.
 
 Intake updates a QP context by a read-modify-write, and the memories have one port,
 which is granted for the whole of an agent's read-modify-write. A register write to a QP
@@ -592,11 +602,14 @@ macro that read what was written. A macro outside the mask reads 0. Done and the
 bits hold until the next start or ``trst_n``.
 
 Starting a run holds the core's functional logic in reset. Every functional port is then
-idle: ``req_ready``, ``rdreq_valid``, ``pld_tready`` and ``pkt_tvalid`` are low. The
-hold lasts until the run has ended and ``rst_n`` has then been asserted, which also
-clears the host read channel. A run leaves every tested memory all zero, so software
-reloads QP contexts, address vectors and gather entries before traffic resumes. A
-register command waits while the hold lasts.
+idle, from the eighth rising edge of ``clk`` after the ``tck`` edge that leaves Update-DR
+at the latest: ``req_ready``, ``rdreq_valid``, ``pld_tready`` and ``pkt_tvalid`` are low.
+The hold lasts until the run has ended and ``rst_n`` has then been asserted, which also
+clears the host read channel. A core reset that is still asserted when the run ends
+releases it too. A run leaves every tested memory all zero, so software reloads QP
+contexts, address vectors and gather entries before traffic resumes. A macro outside the
+mask keeps its contents. A register command to memories 0 to 2 waits while the hold
+lasts.
 
 BIST procedure
 ~~~~~~~~~~~~~~
@@ -703,10 +716,11 @@ Resets
 
 Each reset is asynchronous at its port. The core and register-port resets pass a
 three-stage synchronizer. The core reset is then registered once more together with the
-memory BIST hold, so the functional ports are idle from the fifth rising edge of ``clk``
-after ``rst_n`` is sampled low, and the core leaves reset on the fifth rising edge after
-it is sampled high. ``reg_ack`` is low from the fourth rising edge of ``reg_clk`` after
-``reg_rst_n`` is sampled low.
+memory BIST hold. Counting the edge that samples the reset as the first, the functional
+ports are idle from the fifth rising edge of ``clk`` after ``rst_n`` is sampled low, and
+the core leaves reset on the fifth rising edge after it is sampled high. ``reg_ack`` is
+low from the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` is sampled low,
+counted in the same way.
 
 .. list-table:: Resets
    :header-rows: 1
