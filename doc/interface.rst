@@ -434,12 +434,20 @@ Rate and latency
 ----------------
 
 * Back-to-back 4,096-byte IPv6 RDMA WRITEs at a path MTU of 4,096 bytes leave one
-  packet (4,176 bytes, 66 beats) every 66 cycles, with no idle cycle on ``pkt_*``,
-  while ``pkt_tready`` is high and the host returns the first beat of every read at most
-  63 cycles after the read is issued (50.4 ns at 1.25 GHz). The count is the number of
-  ``clk`` edges from the one that takes the read on ``rdreq_*`` to the one that takes its
-  first beat on ``pld_*``. At 64 cycles the rate is 66.5 cycles a packet, and from 65
-  cycles on it is ``66 + (L - 65) / 2`` cycles a packet at a latency of ``L`` cycles.
+  packet (4,176 bytes, 66 beats) every 66 cycles, with no idle cycle on ``pkt_*``, while
+  all of these hold:
+
+  - ``pkt_tready`` is high, and ``rdreq_ready`` is high whenever ``rdreq_valid`` is.
+  - Each packet is read as at most four pieces, and every piece but a packet's last
+    covers at least 64 bytes. A piece is the part of one gather entry that the packet
+    reads, and each piece is one read.
+  - The host offers each payload beat at most 63 cycles (50.4 ns at 1.25 GHz) after the
+    last of the reads that hold its bytes was taken, or in the cycle after the beat before
+    it if that is later. The count is the number of ``clk`` edges from the one that takes
+    the read on ``rdreq_*`` to the one that takes the beat on ``pld_*``.
+
+  At a host latency of 64 cycles the rate is 66.5 cycles a packet, and from 65 cycles on
+  it is ``66 + (L - 65) / 2`` cycles a packet at a latency of ``L`` cycles.
 * Without contention (``pkt_tready`` high and no other packet queued ahead), every byte
   of a payload beat leaves on ``pkt_*`` at most 10 cycles after the beat was accepted on
   ``pld_*``. The count is the number of ``clk`` edges from the one that accepts the beat
@@ -738,7 +746,8 @@ counted in the same way.
        reset; the TAP and a BIST run go on
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - the register port and the holding register
+     - the register port and the holding register; through a synchronizer into ``clk``,
+       the core side of the register port
      - a command in progress may or may not take effect; traffic goes on
    * - ``trst_n``
      - 8 ``clk`` cycles, with or without ``tck``

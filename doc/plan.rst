@@ -114,9 +114,10 @@ packet is 64 beats on ``pld_*``, so the input runs at 64/66 of its peak.
 Staging holds 128 beats (8 KB), the payload of two such packets. The gather walker
 reserves a packet's 64 slots before it issues the packet's first read, and a slot comes back
 to it when its beat leaves the input register or a bank for the read-ahead buffer or the
-realigner. Gather pieces cost nothing on ``pld_*``, because the reads of one packet return
-as one packed stream. When the payload runs straight through to the realigner, a
-reservation lasts ``L + 67`` cycles at a host latency of ``L`` cycles:
+realigner. Gather pieces cost nothing on ``pld_*`` within the bounds given below under
+Gather pieces, because the reads of one packet return as one packed stream. When the
+payload runs straight through to the realigner, a reservation lasts ``L + 67`` cycles at a
+host latency of ``L`` cycles:
 
 .. list-table:: One reservation
    :header-rows: 1
@@ -145,22 +146,60 @@ and at one packet every 66 cycles it is due 132 cycles after that packet's own. 
 therefore holds while ``L + 67`` is at most 132, that is for ``L`` up to 65. Each cycle of
 latency beyond 65 costs half a cycle a packet.
 
-The rate also misses at exactly 64 cycles. There the first beat of every second packet
-arrives while the read data of the packet before it is still landing in the read-ahead
-buffer, whose entries share one fill bus, so the beat goes into its bank and is read back.
-That read meets the write of the beat two behind it in the same bank and waits a cycle,
-the beat reaches the realigner one cycle late, and the rate is 66.5 cycles a packet. The
-bound is therefore 63 cycles, the largest latency at which the rate holds at every shorter
-one as well. The workload run uses 48. We checked the bound by running the workload in a
-copy of the bench with its host latency changed, since the bench fixes it at 48. It gave
-66.00 cycles a packet at every latency from 2 to 63 and at 65 (seed 1, and seeds 2 to 5
-from 30 cycles up), 66.50 at 64 and 66, and 73.50 at 80. The clock period does not enter,
-and at 941 ps the figures at 63, 64 and 65 cycles are the same.
+The rate also misses at exactly 64 cycles, where it is 66.5 cycles a packet. There the
+first beat of every second packet arrives while the read data of the packet before it is
+still landing in the read-ahead buffer, whose entries share one fill bus, so the beat goes
+into its bank and reaches the realigner late. The bound is therefore 63 cycles, the
+largest latency at which the rate holds at every shorter one as well. The workload run
+uses 48, and its last four phases run two pieces a packet at 30, 40, 48 and 63.
+``make rate-sweep`` runs every latency from 1 to 63 with six gather patterns inside the
+bounds below and three outside them. Above 63 we ran a copy of the sweep bench with its
+latency limit lifted (run r30): 66.50 cycles a packet at 64 and 66, 66.00 at 65, 67.00 at
+67, 68.50 at 70 and 73.50 at 80, the same for one piece and for two or four. Release 1.5
+gave the same figures at 64, 65, 66 and 80 with one piece.
 
 Each staging bank is single-port. Beat ``n`` goes to bank ``n mod 2``, so a write and a
-read meet different banks in steady state. When they meet one bank, the write wins and
-the read waits a cycle, and the read-ahead buffer absorbs the lost cycle whenever it holds
-a beat ahead of the realigner (not so at 64 cycles of host latency, above).
+read meet different banks in steady state. A gap of one cycle in the input moves the write
+into the bank of the next read. The write then wins, and the read takes the beat after the
+next, which lies in the other bank, and the next beat in the following cycle, when the
+write has moved on. The pair needs two free slots of the read-ahead buffer, since its data
+lands out of order. A gap in the input therefore costs the reads no cycle. When the buffer
+has fewer than two free slots the read waits a cycle instead, and the buffer then holds at
+least two beats ahead of the realigner.
+
+Gather pieces
+~~~~~~~~~~~~~
+
+The walker issues a packet's first read two cycles after its reservation and each further
+piece in the next cycle. It loads the next entry's length and address, at offset zero, in
+the cycle that cuts the current piece, and a skid register behind the read output lets a
+read leave every cycle while ``rdreq_ready`` is high. Read ``k`` of a packet (counted from
+0) is then taken ``k`` cycles after the first, and its first byte is byte ``s_k`` of the
+payload. The packed stream needs that byte in payload beat ``floor(s_k / 64)``, which the
+host offers ``floor(s_k / 64)`` cycles after the first beat at the earliest. The read is in
+time when ``k`` is at most ``floor(s_k / 64)``, which holds for every read when every piece
+but the packet's last covers at least 64 bytes. With a first piece of 100 bytes, for
+example, the second read's first byte lies in beat 1, and the read is taken one cycle after
+the first. A first piece of fewer than 64 bytes delays the packet's first beat by a cycle
+for each read that shares it, which at 63 cycles of host latency is a cycle over the
+reservation's budget.
+
+The walker reads a packet's gather entries into a queue of four as soon as it takes the
+packet's job, and at full rate the packet then waits many cycles for its reservation, so a
+packet of up to four pieces needs no memory access while its reads leave. A fifth and
+later entry is read while the packet is cut, one a cycle, with the read data taken as the
+next entry in the cycle it arrives. Intake's gather-entry writes take the gather memory
+first, since intake needs two to three cycles a gather-entry request and, at sixteen
+entries a message, all but a few of the 66 cycles a message; giving the walker's reads
+priority cost intake so many cycles that sixteen pieces of 256 bytes ran at 78 cycles a
+packet. An entry read that waits behind a write costs the walker two cycles. The promise
+therefore stops at four pieces. In run r30 eight pieces of 64 bytes kept the rate at every
+latency, and fifteen pieces of 64 bytes missed it from 58 cycles on (67.67 cycles a packet
+at 63).
+
+The promise also needs ``rdreq_ready`` high while a packet's reads leave. A read held back
+is late by as many cycles, and after a cycle of ``rdreq_ready`` low the walker loses one
+more cycle while its skid register drains.
 
 Latency
 -------
