@@ -15,12 +15,13 @@ module rate_sweep_tb;
   localparam int STALL_CYCLES = 5000;
   localparam int MAX_SHOWN = 40;
   localparam int MAX_CHECK_ERRORS = 200;
-  localparam int PATTERNS = 9;
+  localparam int PATTERNS = 10;
   localparam string PATTERN_NAMES [PATTERNS] = '{"a_100_3996", "b_64_4032", "c_3x64_3904", "d_odd_3x1025_1021",
                                                   "e_imm_100_6000_2092", "f_4096", "g_8x64_3584",
-                                                  "x_15x64_3136", "y_16x256"};
-  // The promise covers packets of at most four pieces. Patterns from here on have more; their
-  // lines are printed and marked, and do not fail the run.
+                                                  "x_15x64_3136", "y_16x256", "z_100_0_3996"};
+  // The promise covers packets of at most four pieces with no zero-length entry between them.
+  // Patterns from here on lie outside it; their lines are printed and marked, and do not fail
+  // the run.
   localparam int FIRST_OUTSIDE = 6;
 
   // CLOCKS
@@ -441,8 +442,9 @@ module rate_sweep_tb;
           lengths.push_back(64);
         lengths.push_back(3136);
       end
-      default: repeat (16)
+      8: repeat (16)
         lengths.push_back(256);
+      default: lengths = '{100, 0, 3996};
     endcase
     first = gather_next;
     gather_next = (gather_next + lengths.size()) % 256;
