@@ -21,7 +21,7 @@ xcheck-rtl: $(SIM_BUILD)/xcheck_rtl.f
 # Four runs go side by side, each over a slice of the latencies on one simulation thread.
 RATE_BUILD ?= $(SIM_BUILD)/rate_sweep
 RATE_SLICES = 1-16 17-32 33-48 49-63
-RATE_PATTERNS = 9
+RATE_PATTERNS = 10
 
 $(RATE_BUILD)/rate_sweep.f: $(RTL_FILES) $(MACRO_MODELS) tb/caledonia_seg_tb_pkg.sv tb/rate_sweep_tb.sv
 	@mkdir -p $(RATE_BUILD)
