@@ -15,7 +15,11 @@ change and the new plan section, and added findings 48 to 51; findings 52 to 58 
 while the fix was built. For release 1.5 (the 1.25 GHz speed grade), findings 59 to 63 are
 the cases known before the work began, and a reader who had no part in the plan's section
 for the grade had the requirements, the plan, the job and the first layouts at 800 ps,
-worked cases through the section and added findings 64 to 72. Each row gives the failing case, its severity, the fix now in
+worked cases through the section and added findings 64 to 72. For release 1.6 (the rate
+with packets of several gather pieces), findings 73 and 74 are the defect as found, 75 and
+80 came up while it was mended, and a reader who had no part in the repair had the
+requirements, the plan's section Rate, the interface note's promise, the RTL change and the
+rate sweep bench, worked cases through them and added findings 76 to 79. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -663,3 +667,79 @@ named by their ``+test`` argument.
      - The area table gives the floorplan check's LEF-outline area beside the synthesis
        area, and the room left to 47% (428 um\ :sup:`2`).
      - the floorplan check (utilization at synthesis)
+   * - 73
+     - Back-to-back 4,096-byte WRITEs read as 100 and 3,996 bytes: the gather walker took
+       two cycles a piece (a load cycle, and a piece only into an empty read register), so
+       the second read, which holds bytes of payload beat 1, came a cycle late. 66.03
+       cycles a packet at host latencies of 30 to 48 and 66.57 at 63.
+     - serious
+     - The cutter loads the next entry at offset zero in the cycle that cuts the current
+       piece, and a skid register behind the read output lets a read leave every cycle.
+       The plan's section Rate derives the bound on pieces.
+     - bench ``workload`` (two-piece phases at 30, 40, 48 and 63); ``make rate-sweep``
+       (run r30)
+   * - 74
+     - A one-cycle gap in the payload input moved the next write into the bank of the next
+       staging read, which waited a cycle. Two such waits close together (at 40 cycles of
+       latency, a gap inside a packet and one at its boundary) emptied the read-ahead
+       buffer.
+     - serious
+     - On a conflict the read takes the beat after the next, in the other bank, and the
+       next beat in the following cycle, with two free slots of the buffer.
+     - ``make rate-sweep``; bench ``random``, which fails when the swap is held off
+       (mutants, run r31)
+   * - 75
+     - Giving the walker's entry reads priority over intake's gather-entry writes, so that
+       a packet of sixteen pieces is cut one a cycle: intake needs three cycles a
+       gather-entry request, 58 of 66 cycles at sixteen entries a message, and sixteen
+       pieces of 256 bytes ran at 78.00 cycles a packet at every latency.
+     - serious
+     - Intake keeps the gather memory first. The promise stops at four pieces, the entries
+       read ahead while a packet waits for its reservation.
+     - ``make rate-sweep`` patterns ``g``, ``x`` and ``y`` (outside the promise, printed)
+   * - 76
+     - A zero-length entry between two pieces (100, 0 and 3,996 bytes) sends the walker
+       through its load state, and the second read is taken three cycles after the first:
+       66.50 cycles a packet at 62. Fourteen zero-length entries between two pieces gave
+       73.47 at 63. The promise counted pieces and so included these lists.
+     - serious
+     - The promise excludes a zero-length entry between a packet's first piece and its
+       last; the integration notes give the rule for software.
+     - ``make rate-sweep`` pattern ``z`` (outside the promise, printed)
+   * - 77
+     - A host that holds each beat back at random in a fifth of the cycles, never past its
+       fixed-latency time, leaves gaps inside a packet. The older beat of a swapped staging
+       pair still lands a cycle late, and the rate missed at 50 of the 63 latencies (66.07
+       to 66.33 cycles a packet at 10 to 63); release 1.5 missed at 50 too. A latency of 63
+       and 62 on alternate packets of two-packet messages gave 66.27.
+     - serious
+     - The promise is stated for a host of one fixed latency, as verified; a host that
+       offers beats earlier or changes its latency can cost cycles, and the plan says
+       why. Not mended in the RTL: a second 512-bit input register, so that the read can
+       win a conflict, would take most of the area left in the outline.
+     - open; run only in the reader's copy of the sweep bench, not in a project check
+   * - 78
+     - The plan said a first piece under 64 bytes puts a packet one cycle over the
+       reservation's budget at 63 cycles. The budget is ``L + 67`` of 132, so it does not;
+       the packet falls into the 64- and 66-cycle cases instead (32 and 4,064 bytes: 66.50
+       at 63).
+     - minor
+     - The plan says so.
+     - the reader's runs
+   * - 79
+     - The plan said a cycle of ``rdreq_ready`` low costs one more cycle while the skid
+       register drains. Three pieces of 64 bytes at 48 with the ready low after the first
+       read: the reads moved from offsets 0, 1, 2, 3 to 0, 2, 3, 4, exactly the one cycle.
+     - minor
+     - The plan says that a read held back delays every later read of the packet by as
+       much.
+     - the reader's runs
+   * - 80
+     - Every reset at its minimum length: the core side of the register crossing leaves
+       reset about eight core cycles after power-up, while the register side's request is
+       unknown until the register-port reset has passed its synchronizer. On the netlist
+       the command state stayed unknown and a STATUS read was never acknowledged.
+     - serious
+     - ``reg_rst_n`` also passes a synchronizer into ``clk`` and holds the core side of the
+       crossing.
+     - the four-state reset check on the final netlist (runs r30 and r31)

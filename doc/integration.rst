@@ -10,10 +10,11 @@ Neighbours
 ----------
 
 The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRITE every
-66 cycles, only when both neighbours on the data path keep up:
+66 cycles, only when both neighbours on the data path keep up and the gather lists allow it:
 
-* The host DMA engine must return the first beat of each read at most 63 ``clk`` cycles
-  after the block issues it on ``rdreq_*``, which is 50.4 ns at 1.25 GHz against 59.3 ns at
+* The host DMA engine must take every read at once (``rdreq_ready`` high whenever
+  ``rdreq_valid`` is) and offer each payload beat at most 63 ``clk`` cycles after the last
+  read that holds its bytes was taken, which is 50.4 ns at 1.25 GHz against 59.3 ns at
   1.0625 GHz. Staging holds 128 beats (8 KB), which covers that latency at full rate and no
   more. A longer latency lowers the rate (interface note, section Rate and latency) but
   never loses data. The bound is fixed in cycles, so a host whose latency is fixed in
@@ -23,6 +24,9 @@ The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRIT
   block sends a packet every 66.5 cycles.
 * The MAC transmit pipeline must hold ``pkt_tready`` high. The rate falls while it is
   low.
+* Software must build gather lists that read each packet as at most four pieces, every
+  piece but a packet's last of 64 bytes or more. A piece is the part of one gather entry
+  that a packet reads. Lists beyond that are carried out in full but may lower the rate.
 
 The host returns the reads of one packet as one packed byte stream in request order,
 with ``pld_tlast`` on the packet's last beat. Its read channel for this port must be in

@@ -165,7 +165,14 @@ next, which lies in the other bank, and the next beat in the following cycle, wh
 write has moved on. The pair needs two free slots of the read-ahead buffer, since its data
 lands out of order. A gap in the input therefore costs the reads no cycle. When the buffer
 has fewer than two free slots the read waits a cycle instead, and the buffer then holds at
-least two beats ahead of the realigner.
+least two beats ahead of the realigner. The older beat of a swapped pair still lands a
+cycle later than it would have without the conflict, so while the realigner takes beats as
+they land, a gap in the input costs it a cycle. A host with one fixed latency leaves no
+gap inside a packet within the bounds below, and its gaps between packets are absorbed.
+A host that holds each beat back at random in a fifth of the cycles, never past its
+fixed-latency time, missed the rate at 50 of the 63 latencies (66.07 to 66.33 cycles a
+packet), as release 1.5 did; the interface note therefore promises the rate for a host of
+one fixed latency (design review, row 77).
 
 Gather pieces
 ~~~~~~~~~~~~~
@@ -180,9 +187,11 @@ host offers ``floor(s_k / 64)`` cycles after the first beat at the earliest. The
 time when ``k`` is at most ``floor(s_k / 64)``, which holds for every read when every piece
 but the packet's last covers at least 64 bytes. With a first piece of 100 bytes, for
 example, the second read's first byte lies in beat 1, and the read is taken one cycle after
-the first. A first piece of fewer than 64 bytes delays the packet's first beat by a cycle
-for each read that shares it, which at 63 cycles of host latency is a cycle over the
-reservation's budget.
+the first. Each further read that shares the packet's first beat adds a cycle of
+effective latency, so a first piece of fewer than 64 bytes puts a packet into the 64- and
+66-cycle cases above and loses the rate at some latencies below 63 (32 and 4,064 bytes
+gave 66.50 at 63). A gather entry of length zero between two pieces costs the walker a
+load cycle, and 100, 0 and 3,996 bytes gave 66.50 at 62.
 
 The walker reads a packet's gather entries into a queue of four as soon as it takes the
 packet's job, and at full rate the packet then waits many cycles for its reservation, so a
@@ -198,8 +207,7 @@ latency, and fifteen pieces of 64 bytes missed it from 58 cycles on (67.67 cycle
 at 63).
 
 The promise also needs ``rdreq_ready`` high while a packet's reads leave. A read held back
-is late by as many cycles, and after a cycle of ``rdreq_ready`` low the walker loses one
-more cycle while its skid register drains.
+is late by as many cycles, and so is every later read of the packet.
 
 Latency
 -------
