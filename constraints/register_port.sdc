@@ -11,3 +11,6 @@ set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # the port budget of its interface.
 set_input_delay {*}$register_clock -max 5000 [get_ports reg_rst_n]
 set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+# reg_rst_n also enters a synchronizer on clk, which holds the core side of the register port.
+# Its bound there is its 5 ns budget plus one core period, as for trst_n.
+set_max_delay 5800 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
