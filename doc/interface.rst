@@ -778,28 +778,29 @@ Scan test runs with ``scan_mode`` at 1 throughout, ``scan_en`` at 1 for shift an
 the capture cycle. Both are 0 in operation. In the block, ``scan_mode`` only blocks the
 start of a memory BIST run, and ``scan_en`` is the test enable of every clock gate.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,196 scan flops in
-release 1.5.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 17,320 scan flops in
+release 1.6.
 
-.. list-table:: Chains of release 1.5
+.. list-table:: Chains of release 1.6
    :header-rows: 1
 
    * - chains
      - flops
      - pad bits in a load
      - ``scan_out`` gives the bit at ``scan_in``
-   * - 0, 4, 8, 12
-     - 1,074
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - 1,082
      - 1
      - unchanged
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
-     - 1,075
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 1,083
      - 0
      - inverted
 
 Releases 1.0 and 1.1 have 17,123 flops and release 1.2 has 17,128 in another order.
-Release 1.3 has 17,128 flops, with the odd chains of 1,071 and the even ones of 1,070, and
-release 1.4 has 17,132, four of them spare flops on chains 12 to 15. Each release therefore
+Release 1.3 has 17,128 flops, with the odd chains of 1,071 and the even ones of 1,070,
+release 1.4 has 17,132, four of them spare flops on chains 12 to 15, and release 1.5 has
+17,196 in chains of 1,074 and 1,075. Each release therefore
 has its own scan chain description among the hand-off views (``caledonia_seg_chains.txt``),
 which lists each chain's ports, length and lockup latches, and its flops in shift order
 with their clocks.
@@ -809,23 +810,23 @@ Shift
 
 * ``clk``, ``reg_clk`` and ``tck`` all pulse in shift, in phase, at 10 ns (100 MHz). The
   only ``tck`` flops on the chains are the four stages of the two BIST status
-  synchronizers, all in chain 14.
+  synchronizers, all in chain 1.
 * Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
   a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
   rising edge until the next.
-* A load takes 1,075 shift cycles and unloads the previous pattern at the same time. A
-  chain of ``n`` flops takes ``1,075 - n`` pad bits first, which appear on its
-  ``scan_out`` in the last ``1,075 - n`` of the 1,075 cycles.
+* A load takes 1,083 shift cycles and unloads the previous pattern at the same time. A
+  chain of ``n`` flops takes ``1,083 - n`` pad bits first, which appear on its
+  ``scan_out`` in the last ``1,083 - n`` of the 1,083 cycles.
 * The scan flops (SDFH) drive the chain from their inverted output, so a bit is inverted
   at every flop it leaves. On a chain of ``n`` flops the ``k``-th flop from ``scan_in``
   loads the bit shifted in inverted ``k - 1`` times, and the value it captures reaches
   ``scan_out`` inverted ``n - k + 1`` times. A chain of an even number of flops therefore
   passes a bit from ``scan_in`` to ``scan_out`` unchanged, and one of an odd number inverts
   it. Each release's chain table gives which chains invert.
-* Every chain opens and ends on a ``clk`` flop. Chains 9 and 12 to 15 pass after their
+* Every chain opens and ends on a ``clk`` flop. Chains 10 and 13 to 15 pass after their
   first flop to ``reg_clk`` through a lockup latch and come back to ``clk`` through a
-  second, and chain 14 passes from ``reg_clk`` to ``tck`` through a third before it
-  returns, eleven latches in all. A latch is open while its launching clock is low, so it
+  second, and chain 1 passes after its first flop to ``tck`` and back in the same way, ten
+  latches in all. A latch is open while its launching clock is low, so it
   adds no shift cycle and no inversion. The scan chain description gives each chain's
   flops and latches in order.
 
