@@ -153,7 +153,7 @@ reason = "core reset, through a three-stage synchronizer of plain flops; no mode
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-reason = "register port reset, through a three-stage synchronizer of plain flops; no mode bypasses it"
+reason = "register port reset, through a three-stage synchronizer of plain flops on reg_clk and another on clk, which holds the core side of the register port; no mode bypasses them"
 
 [[crossing]]
 scheme = "other"
