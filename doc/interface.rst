@@ -810,7 +810,7 @@ Shift
 
 * ``clk``, ``reg_clk`` and ``tck`` all pulse in shift, in phase, at 10 ns (100 MHz). The
   only ``tck`` flops on the chains are the four stages of the two BIST status
-  synchronizers, all in chain 1.
+  synchronizers, all in chain 14.
 * Every scan port has half the shift period. ``scan_in`` changes no later than 5 ns after
   a rising edge and holds until the next one, and ``scan_out`` is valid from 5 ns after a
   rising edge until the next.
@@ -823,10 +823,10 @@ Shift
   ``scan_out`` inverted ``n - k + 1`` times. A chain of an even number of flops therefore
   passes a bit from ``scan_in`` to ``scan_out`` unchanged, and one of an odd number inverts
   it. Each release's chain table gives which chains invert.
-* Every chain opens and ends on a ``clk`` flop. Chains 10 and 13 to 15 pass after their
+* Every chain opens and ends on a ``clk`` flop. Chains 8 and 12 to 15 pass after their
   first flop to ``reg_clk`` through a lockup latch and come back to ``clk`` through a
-  second, and chain 1 passes after its first flop to ``tck`` and back in the same way, ten
-  latches in all. A latch is open while its launching clock is low, so it
+  second, and chain 14 passes from ``reg_clk`` to ``tck`` through a third before it
+  returns, eleven latches in all. A latch is open while its launching clock is low, so it
   adds no shift cycle and no inversion. The scan chain description gives each chain's
   flops and latches in order.
 
