@@ -185,9 +185,9 @@ check-views:
 # RELEASED LAYOUT
 # A later metal fix edits the released layout as make rebuilds it, which must be the signed-off
 # DEF and netlist byte for byte. Their hashes are filled in here at each release, release
-# 1.5's from run r28's layout with its slew repair (run r29).
-RELEASE_DEF_SHA256 = cff05cc50aa5f4bf7d7c922eed5045bae2a2667a264f9cb1c96b0bce12e63dbc
-RELEASE_NETLIST_SHA256 = 831ec245357bc889e7fa37b426f2a7e627d7d5743a606e8f886e2f905a46f765
+# 1.6's from run r32's layout with its lockup latch move (run r33).
+RELEASE_DEF_SHA256 = 118e785c6c2ef5ce274554c6ab7907aa7966b7cfb4eae378c79850cab90660e5
+RELEASE_NETLIST_SHA256 = 73b555cac129f34f45dc79791339eb264184847259b364fd73691692899f5535
 
 .PHONY: release-hashes
 release-hashes: $(FLOW_BUILD)/6_final.odb
