@@ -686,8 +686,8 @@ named by their ``+test`` argument.
      - serious
      - On a conflict the read takes the beat after the next, in the other bank, and the
        next beat in the following cycle, with two free slots of the buffer.
-     - ``make rate-sweep``; bench ``random``, which fails when the swap is held off
-       (mutants, run r31)
+     - ``make rate-sweep``; bench ``random``, which fails when a swap's first read is not
+       remembered (mutant 95, run r32)
    * - 75
      - Giving the walker's entry reads priority over intake's gather-entry writes, so that
        a packet of sixteen pieces is cut one a cycle: intake needs three cycles a

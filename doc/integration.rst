@@ -124,7 +124,7 @@ Clocks and resets
      - insertion delay at SS, TT, FF
    * - ``clk``
      - 800 ps (941.176 ps in releases 1.0 to 1.4)
-     - 263 to 296, 198 to 222, 159 to 182 ps
+     - 270 to 306, 199 to 229, 159 to 185 ps
    * - ``reg_clk``
      - 10 ns
      - from the Liberty views
@@ -133,7 +133,7 @@ Clocks and resets
      - from the Liberty views
 
 The ``clk`` figures are the earliest and latest arrival of the rising edge over the register
-and macro clock pins, with routed parasitics, from release 1.5's layout (run r29). The three clocks are asynchronous to each
+and macro clock pins, with routed parasitics, from release 1.6's layout (run r33). The three clocks are asynchronous to each
 other, and ``tck`` may stop in operation. The block's uncertainty budget is 28 ps for
 setup and 8 ps for hold on every clock.
 
@@ -238,7 +238,7 @@ bump 25 um in from the south-west corner of the core, each rail fed on the M9 st
 its bumps. With that feed release 1.4 drops 1.70% on VDD and 1.60% on VSS at its measured
 heaviest load (run r23), against 2.4% for its share of the 3% limit at 1.25 times that
 load. Release 1.5, with the grid unchanged, drops 1.91% on VDD and 1.81% on VSS at its
-heaviest load at 1.25 GHz (run r29). The drop of the chip's grid above the bumps adds to these.
+heaviest load at 1.25 GHz (run r29), and release 1.6 1.96% and 1.80% (run r33). The drop of the chip's grid above the bumps adds to these.
 
 Figures that are estimates
 --------------------------
@@ -248,8 +248,10 @@ corner. Every figure that rests on them is an estimate:
 
 * timing of paths that start or end at a macro (in release 1.3 the worst was 185 ps of
   setup slack into a macro and 537 ps out of one, func at SS, run r20);
-* the power figure. Release 1.5 draws 115.56 mW at the workload at TT and 1.25 GHz (92.4 mW
-  per GHz; leakage 1.40 mW, clock 8.06 mW; run r29), against 104.07 mW at 1.0625 GHz for
+* the power figure. Release 1.6 draws 120.44 mW at TT and 1.25 GHz, the mean over a
+  workload run that now includes four phases of packets read as two pieces (leakage
+  1.41 mW, clock 8.13 mW; run r33). Release 1.5 drew 115.56 mW over the shorter run
+  (92.4 mW per GHz; leakage 1.40 mW, clock 8.06 mW; run r29), against 104.07 mW at 1.0625 GHz for
   release 1.4 (run r23). Of release 1.4's figure 39.0 mW is the macros' own Liberty power
   and 30.0 mW the 3 mW that sign-off charges each macro, which does not grow with the
   clock;
@@ -259,9 +261,10 @@ Views
 -----
 
 ``make views`` builds every view under ``build/views`` from the final database, and fails
-if a view is missing, empty or malformed. Nothing built is committed. Releases 1.0 to 1.5
+if a view is missing, empty or malformed. Nothing built is committed. Releases 1.0 to 1.6
 share ports, pins, pin order and outline (release 1.5's pin order file equals release
-1.3's and 1.4's byte for byte), so a copy of the block can change release
+1.3's and 1.4's byte for byte, and release 1.6's pin placement equals release 1.5's byte for
+byte in the pin stage's DEF), so a copy of the block can change release
 without a change to the chip's floorplan. The netlist, timing models, parasitics, chain
 description and the abstract's routing obstructions differ between releases.
 

@@ -6,7 +6,8 @@ record says otherwise. A record of each run that decided something is beside thi
 
 ``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r20 (before that
 r14 and r10, and release 1.2's rows, now removed, in r17), and its ``caledonia_seg-eco``
-rows in run r23, both replaced in run r28 by release 1.5's, and the sign-off's ``record``
+rows in run r23, both replaced in run r28 by release 1.5's and in run r32 by release 1.6's,
+and the sign-off's ``record``
 check compares every later whole run with it. The pictures up to r14 are the routed block
 as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide. ``r16_eco_cells.png`` was
 drawn by release 1.2's ECO picture script with the signal wires hidden and a cross over
@@ -16,7 +17,8 @@ drawn by release 1.4's ``eco/picture.tcl`` and reduced to 1,000 pixels and 64 co
 spares that release 1.4's fix uses are crossed and the nets that it routed again drawn in
 yellow. ``r28_routed.png`` is the routed block of release 1.5 as ``flow/picture.tcl`` draws
 it (the layout of run r28 with its slew fix, the one that run r29 rebuilt), reduced the same
-way.
+way. ``r33_routed.png`` is the routed block of release 1.6 from run r33, drawn and
+reduced the same way.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +325,46 @@ way.
      - 0 (gcell edges over the adjusted capacity, with free tracks)
      - 0 (router); DRC deck clean
      - 11,129.5 cells, 1,668 spares; die 44,911
+   * - r30, release 1.6's RTL: rate repair and register-port reset; trial layout
+     - 1acabed, e87ad91
+     - bench 12 of 12 runs, rate sweep, reset check on RTL and synthesized netlist; trial
+       layout of 1acabed to GDS, not signed off
+     - +17.3 at global route (trial)
+     - 0
+     - not run
+     - not recorded
+     - 0 (router)
+     - synthesis 19,977.4 with macros (trial)
+   * - r31, release 1.6's first whole sign-off
+     - e87ad91
+     - GDS, views, whole sign-off with recording: SIGNOFF FAIL on slack (``reg_rst_n``'s
+       new path), electrical (``reg_req`` without a port buffer) and faults (a patch that
+       no longer applied); own checks pass
+     - -4,597.5 on the one reset path; every other end met
+     - -4,597.5
+     - +3.6 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,099.8 placed cells; die 44,911
+   * - r32, release 1.6's recording run
+     - 2033472, then 8064d71
+     - GDS, views, whole sign-off with recording: SIGNOFF FAIL on one lockup latch's
+       clock slew at TT (28 passed, faults 23 of 23); own checks pass
+     - +16.5
+     - 0
+     - +3.6 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,148.1 cells, 1,668 spares; die 44,911
+   * - r33, release 1.6 from a clean checkout
+     - 7cdd8d8
+     - the flow with the lockup latch move, views, own checks, whole sign-off with the
+       release bars and the lock beside the checkout: SIGNOFF PASS (30 passed, lock 3 of
+       3, record 24 of 24, faults 23 of 23); own checks pass; DEF and netlist equal the
+       recorded hashes
+     - +16.5
+     - 0
+     - +0.5 (FF)
+     - 0 (gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router); DRC deck clean
+     - 11,148.5 cells, 1,668 spares; die 44,911
