@@ -25,8 +25,9 @@ The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRIT
 * The MAC transmit pipeline must hold ``pkt_tready`` high. The rate falls while it is
   low.
 * Software must build gather lists that read each packet as at most four pieces, every
-  piece but a packet's last of 64 bytes or more. A piece is the part of one gather entry
-  that a packet reads. Lists beyond that are carried out in full but may lower the rate.
+  piece but a packet's last of 64 bytes or more, with no entry of length zero between a
+  packet's first piece and its last. A piece is the part of one gather entry that a
+  packet reads. Lists beyond that are carried out in full but may lower the rate.
 
 The host returns the reads of one packet as one packed byte stream in request order,
 with ``pld_tlast`` on the packet's last beat. Its read channel for this port must be in
