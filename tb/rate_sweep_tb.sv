@@ -24,6 +24,14 @@ module rate_sweep_tb;
   // the run.
   localparam int FIRST_OUTSIDE = 6;
 
+  // The fixed host runs every pattern, and the other hosts run the patterns inside the promise.
+  typedef enum int {HOST_FIXED, HOST_EARLY, HOST_VARIED} host_kind_t;
+  localparam int HOSTS = 3;
+  localparam string HOST_NAMES [HOSTS] = '{"fixed", "early", "varied"};
+  localparam int PHASES_PER_LATENCY = PATTERNS + (HOSTS - 1) * FIRST_OUTSIDE;
+  localparam int EARLY_HOLD_PERCENT = 20;
+  localparam int VARIED_SPAN = 23;             // read latencies from L - 23 to L
+
   // CLOCKS
   // TCK stays low throughout, with the TAP held in reset at power-up.
   logic clk = 1'b0;
@@ -107,6 +115,10 @@ module rate_sweep_tb;
     errors = rate_errors + check_errors;
     $display("%0d reads in %0d phases waited behind earlier payload, the longest %0d cycles from read to first beat",
              late_reads_total, late_phases, latency_seen_max);
+    $display("host=early offered %0d of %0d beats before their reference edge and held a beat back in %0d cycles",
+             beats_ahead[HOST_EARLY], beats_offered[HOST_EARLY], early_holds);
+    $display("host=varied offered %0d of %0d beats before their reference edge", beats_ahead[HOST_VARIED],
+             beats_offered[HOST_VARIED]);
     if (errors == 0)
       $display("RATE PASS %0d of %0d phases, L=%0d to %0d", phases_done, phases_planned, latency_first, latency_last);
     else
@@ -185,6 +197,7 @@ module rate_sweep_tb;
     int length[$];
     bit [31:0] lkey[$];
     longint taken_at[$];
+    int latency[$];                           // the host's own latency for each read
     int start[$];                             // first byte of each read in the packet's stream
     int total = 0;
     bit closed = 1'b0;
@@ -193,29 +206,52 @@ module rate_sweep_tb;
   packet_reads open_reads = null;
   packet_reads payload_queue[$];              // packets whose payload has not all gone
   packet_reads read_log[$];                   // packets whose reads the sink has not yet checked
+  host_kind_t host_kind = HOST_FIXED;
+  random_stream host_random;
   int host_latency = 1;
   int host_beat = 0;
   int phase_late_reads = 0;
   longint beats_taken = 0;
+  longint reference_last = 0;                 // reference edge of the beat before
+  longint beats_offered[HOSTS] = '{default: 0};
+  longint beats_ahead[HOSTS] = '{default: 0};
+  longint early_holds = 0;
 
-  // A beat goes at the edge given once every read that covers one of its bytes has waited
-  // out the host latency from the edge that took it.
-  function automatic bit beat_ready(packet_reads reads, int beat, longint at_edge, output int bytes);
+  // A beat is known once every read that covers one of its bytes has been taken. The fixed
+  // host of latency L offers it at its reference edge, L edges after the last of those reads
+  // or the edge after the beat before, and no host offers it before each of those reads has
+  // waited out its own latency (the earliest edge).
+  function automatic bit beat_known(packet_reads reads, int beat, output int bytes, output longint reference,
+                                    output longint earliest);
     int low;
     int high;
     low = 64 * beat;
     high = low + 64;
     bytes = 0;
+    reference = reference_last + 1;
+    earliest = 0;
     if (reads.closed && high > reads.total)
       high = reads.total;
     if (high <= low || reads.total < high)
       return 1'b0;
     foreach (reads.start[r])
-      if (reads.start[r] < high && reads.start[r] + reads.length[r] > low
-          && reads.taken_at[r] + longint'(host_latency) > at_edge)
-        return 1'b0;
+      if (reads.start[r] < high && reads.start[r] + reads.length[r] > low) begin
+        if (reads.taken_at[r] + longint'(host_latency) > reference)
+          reference = reads.taken_at[r] + longint'(host_latency);
+        if (reads.taken_at[r] + longint'(reads.latency[r]) > earliest)
+          earliest = reads.taken_at[r] + longint'(reads.latency[r]);
+      end
     bytes = high - low;
     return 1'b1;
+  endfunction
+
+  function automatic int read_latency();
+    case (host_kind)
+      HOST_EARLY: return host_latency / 2;
+      HOST_VARIED: return host_random.between(host_latency > VARIED_SPAN ? host_latency - VARIED_SPAN : 1,
+                                              host_latency);
+      default: return host_latency;
+    endcase
   endfunction
 
   function automatic void beat_data(packet_reads reads, int beat, int bytes, output bit [511:0] data,
@@ -266,6 +302,7 @@ module rate_sweep_tb;
         open_reads.length.push_back(int'(rdreq_len));
         open_reads.lkey.push_back(rdreq_lkey);
         open_reads.taken_at.push_back(now);
+        open_reads.latency.push_back(read_latency());
         open_reads.start.push_back(open_reads.total);
         open_reads.total += int'(rdreq_len);
         if (open_reads.total > 4096)
@@ -297,12 +334,25 @@ module rate_sweep_tb;
           host_beat = 0;
         end
       end
+      // Past a packet's first beat, the early host holds a beat back with a chance of one in
+      // five in each cycle before its reference edge, so that gaps open inside the payload.
       if (!next_valid && payload_queue.size() > 0) begin
         int bytes;
-        if (beat_ready(payload_queue[0], host_beat, now + 1, bytes)) begin
-          beat_data(payload_queue[0], host_beat, bytes, next_data, next_keep);
-          next_last = payload_queue[0].closed && 64 * host_beat + bytes == payload_queue[0].total;
-          next_valid = 1'b1;
+        longint reference;
+        longint earliest;
+        if (beat_known(payload_queue[0], host_beat, bytes, reference, earliest) && earliest <= now + 1) begin
+          if (host_kind == HOST_EARLY && host_beat > 0 && now + 1 < reference
+              && host_random.chance(EARLY_HOLD_PERCENT)) begin
+            early_holds++;
+          end else begin
+            beat_data(payload_queue[0], host_beat, bytes, next_data, next_keep);
+            next_last = payload_queue[0].closed && 64 * host_beat + bytes == payload_queue[0].total;
+            next_valid = 1'b1;
+            reference_last = reference;
+            beats_offered[host_kind]++;
+            if (now + 1 < reference)
+              beats_ahead[host_kind]++;
+          end
         end
       end
     end
@@ -508,14 +558,18 @@ module rate_sweep_tb;
       check_error($sformatf("%s: host reads for %0d packets that never left", what, read_log.size()));
   endtask
 
-  task automatic run_phase(int latency, int pattern);
+  task automatic run_phase(int latency, int pattern, host_kind_t host);
     int messages;
     int from;
     int to;
     longint cycles;
     longint idle;
     string name;
-    name = $sformatf("L=%0d pattern=%s", latency, PATTERN_NAMES[pattern]);
+    if (host == HOST_FIXED)
+      name = $sformatf("L=%0d pattern=%s", latency, PATTERN_NAMES[pattern]);
+    else
+      name = $sformatf("L=%0d host=%s pattern=%s", latency, HOST_NAMES[host], PATTERN_NAMES[pattern]);
+    host_kind = host;
     host_latency = latency;
     phase_late_reads = 0;
     phase_start_edge.delete();
@@ -562,8 +616,9 @@ module rate_sweep_tb;
     void'($value$plusargs("latency_last=%d", latency_last));
     if (latency_first < 1 || latency_last > 63 || latency_first > latency_last)
       $fatal(1, "host latencies %0d to %0d are outside 1 to 63", latency_first, latency_last);
-    phases_planned = (latency_last - latency_first + 1) * PATTERNS;
+    phases_planned = (latency_last - latency_first + 1) * PHASES_PER_LATENCY;
     stimulus_random = new(64'(seed) * 64'h1000_0000_0001 + 64'h5);
+    host_random = new(64'(seed) * 64'h1000_0000_0001 + 64'h6B);
     model = new(stimulus_random);
 
     // Power-up
@@ -598,9 +653,14 @@ module rate_sweep_tb;
     write_entry(MEMORY_QP, QP, 256'(context_entry), 4);
     model.take_qp(QP, context_entry);
 
-    for (int latency = latency_first; latency <= latency_last; latency++)
+    for (int latency = latency_first; latency <= latency_last; latency++) begin
       for (int pattern = 0; pattern < PATTERNS; pattern++)
-        run_phase(latency, pattern);
+        run_phase(latency, pattern, HOST_FIXED);
+      for (int pattern = 0; pattern < FIRST_OUTSIDE; pattern++)
+        run_phase(latency, pattern, HOST_EARLY);
+      for (int pattern = 0; pattern < FIRST_OUTSIDE; pattern++)
+        run_phase(latency, pattern, HOST_VARIED);
+    end
     finish_run();
   end
 
