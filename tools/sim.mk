@@ -21,7 +21,9 @@ xcheck-rtl: $(SIM_BUILD)/xcheck_rtl.f
 # Four runs go side by side, each over a slice of the latencies on one simulation thread.
 RATE_BUILD ?= $(SIM_BUILD)/rate_sweep
 RATE_SLICES = 1-16 17-32 33-48 49-63
-RATE_PATTERNS = 10
+# Each latency runs the fixed host on ten patterns, then the early and the varied host on
+# the six inside the promise.
+RATE_PHASES_PER_LATENCY = 22
 
 $(RATE_BUILD)/rate_sweep.f: $(RTL_FILES) $(MACRO_MODELS) tb/caledonia_seg_tb_pkg.sv tb/rate_sweep_tb.sv
 	@mkdir -p $(RATE_BUILD)
@@ -41,7 +43,7 @@ rate-sweep: $(RATE_BUILD)/rate_sweep.f
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	phases=0; \
 	for slice in $(RATE_SLICES); do \
-	    phases=$$((phases + ($${slice#*-} - $${slice%-*} + 1) * $(RATE_PATTERNS))); \
+	    phases=$$((phases + ($${slice#*-} - $${slice%-*} + 1) * $(RATE_PHASES_PER_LATENCY))); \
 	    grep '^RATE L=' rate_$$slice.log >> rate_sweep.txt; \
 	    grep -E '^ERROR' rate_$$slice.log; \
 	    grep -E '^RATE (PASS|FAIL)' rate_$$slice.log || { echo "rate_$$slice.log has no final line"; tail -3 rate_$$slice.log; failed=1; }; \
