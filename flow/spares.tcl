@@ -7,13 +7,13 @@ proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
 # CLUSTER
-# The cells of one cluster stand in four rows of about 2.8 um, centred on the cluster's point,
+# The cells of one cluster stand in four rows of about 3 um, centred on the cluster's point,
 # so that every cell lies within 2 um of it before legalization. In a single row the end cells
-# would stand 5.6 um out. The tie sits in the middle of the block to keep its net short.
+# would stand 6.1 um out. The tie sits in the middle of the block to keep its net short.
 set cluster_rows {
-    {SDFHx1 SDFHx1}
-    {ICGx3 XOR2x1 TIELOx1 NAND3x1 INVx2}
-    {NOR3x1 AOI22x1 OAI22x1 AO22x1 AO22x1 INVx2}
+    {SDFHx1 SDFHx1 BUFx2 INVx2}
+    {ICGx3 XOR2x1 TIELOx1 NAND3x1 INVx2 INVx2}
+    {NOR3x1 AOI22x1 OAI22x1 AO22x1 AO22x1 INVx2 BUFx2}
     {NAND2x1 NAND2x1 NOR2x1 NOR2x1 BUFx2 BUFx2 HB1xp67 HB1xp67 HB3xp67 INVx2 INVx2}
 }
 

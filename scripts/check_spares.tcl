@@ -58,7 +58,7 @@ proc distance {from to} {
 
 # CLUSTER
 set cluster_mix {
-    SDFHx1 2  ICGx3 1  INVx2 4  BUFx2 2  NAND2x1 2  NOR2x1 2  NAND3x1 1  NOR3x1 1
+    SDFHx1 2  ICGx3 1  INVx2 6  BUFx2 4  NAND2x1 2  NOR2x1 2  NAND3x1 1  NOR3x1 1
     AO22x1 2  AOI22x1 1  OAI22x1 1  XOR2x1 1  HB1xp67 2  HB3xp67 1  TIELOx1 1
 }
 set delay_row_mix {HB1xp67 8  HB3xp67 4}
@@ -462,15 +462,30 @@ foreach flop {0 1 2 3 4} {
 }
 
 # The OA331 merge (cells 13 to 16) can stand with mig_req_q, where each context flop's QN runs
-# to it, or with the context registers, where only its output runs on to the OA22. Each
-# placement gives the cells that it moves and the registers that they must then reach.
-set migreq_placements {
+# to it, or with the context registers, where only its output runs on to the OA22. The
+# inverter of mig_req_q's QN (cell 5) can stand within reach of both header registers or
+# with one of them, its net to the other copy's gate then held to the feed limit by repeaters
+# like any long net. Each placement gives the cells that it moves and the registers that they
+# must then reach.
+set merge_placements {
     "OA331 near mig_req_q"    {}
     "OA331 near the contexts" {
         13 {context_0 context_1}
         14 {context_2 context_3}
         15 {context_0 context_1 context_2 context_3}
         16 {context_0 context_1 context_2 context_3}
+    }
+}
+set inverter_placements {
+    ""                  {}
+    "INV near header_1" {5 header_1}
+    "INV near header_2" {5 header_2}
+}
+set migreq_placements {}
+foreach {inverter inverter_moves} $inverter_placements {
+    foreach {merge merge_moves} $merge_placements {
+        set name [join [concat [expr {$inverter eq "" ? {} : [list $inverter]}] [list $merge]] ", "]
+        dict set migreq_placements $name [dict merge $merge_moves $inverter_moves]
     }
 }
 
