@@ -684,10 +684,8 @@ named by their ``+test`` argument.
        latency, a gap inside a packet and one at its boundary) emptied the read-ahead
        buffer.
      - serious
-     - On a conflict the read takes the beat after the next, in the other bank, and the
-       next beat in the following cycle, with two free slots of the buffer.
-     - ``make rate-sweep``; bench ``random``, which fails when a swap's first read is not
-       remembered (mutant 95, run r32)
+     - Each bank reads its own oldest beat into a fixed slot of the buffer (finding 77).
+     - ``make rate-sweep``; bench ``workload``
    * - 75
      - Giving the walker's entry reads priority over intake's gather-entry writes, so that
        a packet of sixteen pieces is cut one a cycle: intake needs three cycles a
@@ -713,11 +711,13 @@ named by their ``+test`` argument.
        to 66.33 cycles a packet at 10 to 63); release 1.5 missed at 50 too. A latency of 63
        and 62 on alternate packets of two-packet messages gave 66.27.
      - serious
-     - The promise is stated for a host of one fixed latency, as verified; a host that
-       offers beats earlier or changes its latency can cost cycles, and the plan says
-       why. Not mended in the RTL: a second 512-bit input register, so that the read can
-       win a conflict, would take most of the area left in the outline.
-     - open; run only in the reader's copy of the sweep bench, not in a project check
+     - Beat ``n`` goes to slot ``n mod 4`` of the read-ahead buffer, and each bank reads
+       its own oldest beat as soon as that slot is free, both banks in one cycle if need
+       be. A read that meets a write goes a cycle later and still lands before the
+       realigner reaches its beat (plan, section Rate). The promise covers every host that
+       offers no beat later than one of fixed latency ``L`` up to 63.
+     - bench ``workload`` (nine phases of early hosts, 66.00 each); ``make rate-sweep``
+       with an early and a varied host at every latency (run r34)
    * - 78
      - The plan said a first piece under 64 bytes puts a packet one cycle over the
        reservation's budget at 63 cycles. The budget is ``L + 67`` of 132, so it does not;

@@ -15,13 +15,13 @@ The block keeps its stated rate, one 4,176-byte packet of a 4,096-byte RDMA WRIT
 * The host DMA engine must take every read at once (``rdreq_ready`` high whenever
   ``rdreq_valid`` is) and offer each payload beat at most 63 ``clk`` cycles after the last
   read that holds its bytes was taken, which is 50.4 ns at 1.25 GHz against 59.3 ns at
-  1.0625 GHz. Staging holds 128 beats (8 KB), which covers that latency at full rate and no
-  more. A longer latency lowers the rate (interface note, section Rate and latency) but
-  never loses data. The bound is fixed in cycles, so a host whose latency is fixed in
-  nanoseconds must be checked again at this grade: one that takes 59.3 ns takes 75 cycles
-  at 1.25 GHz, and the block then sends a packet every 71 cycles (56.8 ns). Releases 1.0
-  to 1.4 have the same bound in cycles, which their notes gave as 64. At 64 cycles the
-  block sends a packet every 66.5 cycles.
+  1.0625 GHz. The host may offer any beat sooner, and its latency may differ from read to
+  read. Staging holds 128 beats (8 KB), which covers that latency at full rate with two
+  cycles to spare. A longer latency lowers the rate (interface note, section Rate and
+  latency) but never loses data. The bound is fixed in cycles, so a host whose latency is
+  fixed in nanoseconds must be checked again at this grade: one that takes 59.3 ns takes
+  75 cycles at 1.25 GHz, and the block then sends a packet every 71 cycles (56.8 ns).
+  Releases 1.0 to 1.4 have the same bound in cycles, which their notes gave as 64.
 * The MAC transmit pipeline must hold ``pkt_tready`` high. The rate falls while it is
   low.
 * Software must build gather lists that read each packet as at most four pieces, every

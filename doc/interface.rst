@@ -442,16 +442,16 @@ Rate and latency
     least 64 bytes, and no gather entry of length zero lies between a packet's first piece
     and its last. A piece is the part of one gather entry that the packet reads, and each
     piece is one read.
-  - The host has one latency ``L`` of at most 63 cycles (50.4 ns at 1.25 GHz) for every
-    read. It offers each payload beat ``L`` cycles after the last of the reads that hold
-    its bytes was taken, or in the cycle after the beat before it if that is later. The
-    count is the number of ``clk`` edges from the one that takes the read on ``rdreq_*``
-    to the one that takes the beat on ``pld_*``.
+  - For one ``L`` of at most 63 cycles (50.4 ns at 1.25 GHz), the host offers each
+    payload beat at most ``L`` cycles after the last of the reads that hold its bytes was
+    taken, or in the cycle after the beat before it if that is later. The count is the
+    number of ``clk`` edges from the one that takes the read on ``rdreq_*`` to the one
+    that takes the beat on ``pld_*``. The beat before it is counted at its own latest
+    cycle, so a host may offer any beat sooner than a host of fixed latency ``L`` would,
+    and its latency may differ from read to read.
 
-  A host that offers some beats earlier than that, or whose latency changes from read to
-  read, leaves gaps inside a packet's payload, and each gap can cost the rate a cycle. At
-  a host latency of 64 cycles the rate is 66.5 cycles a packet, and from 65 cycles on it is
-  ``66 + (L - 65) / 2`` cycles a packet at a latency of ``L`` cycles.
+  A host of fixed latency ``L`` from 65 cycles on gives ``66 + (L - 65) / 2`` cycles a
+  packet.
 * Without contention (``pkt_tready`` high and no other packet queued ahead), every byte
   of a payload beat leaves on ``pkt_*`` at most 10 cycles after the beat was accepted on
   ``pld_*``. The count is the number of ``clk`` edges from the one that accepts the beat

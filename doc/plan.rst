@@ -146,33 +146,39 @@ and at one packet every 66 cycles it is due 132 cycles after that packet's own. 
 therefore holds while ``L + 67`` is at most 132, that is for ``L`` up to 65. Each cycle of
 latency beyond 65 costs half a cycle a packet.
 
-The rate also misses at exactly 64 cycles, where it is 66.5 cycles a packet. There the
-first beat of every second packet arrives while the read data of the packet before it is
-still landing in the read-ahead buffer, whose entries share one fill bus, so the beat goes
-into its bank and reaches the realigner late. The bound is therefore 63 cycles, the
-largest latency at which the rate holds at every shorter one as well. The workload run
-uses 48, and its last four phases run two pieces a packet at 30, 40, 48 and 63.
-``make rate-sweep`` runs every latency from 1 to 63 with six gather patterns inside the
-bounds below and three outside them. Above 63 we ran a copy of the sweep bench with its
-latency limit lifted (run r30): 66.50 cycles a packet at 64 and 66, 66.00 at 65, 67.00 at
-67, 68.50 at 70 and 73.50 at 80, the same for one piece and for two or four. Release 1.5
-gave the same figures at 64, 65, 66 and 80 with one piece.
+Up to 65 cycles the rate holds with a host of fixed latency, and the interface note
+keeps 63 as its bound, the figure the neighbours have had since release 1.5, which leaves
+two cycles of margin. The workload run uses 48. Its later phases run two pieces a packet at
+30, 40, 48 and 63, a host that offers each packet's first beat a cycle early at 63, and an
+early host at 30, 40, 48 and 63 with one piece and with two. ``make rate-sweep`` runs every
+latency from 1 to 63 with a host of fixed latency on six gather patterns inside the bounds
+below and four outside them, and with an early host and a host of varied latency on the six
+inside. Above 63 we ran a copy of the sweep bench with its latency limit lifted (run r34):
+66.00 cycles a packet at 64 and 65, 66.50 at 66, 67.00 at 67, 68.50 at 70 and 73.50 at 80,
+the same for one, two and four pieces. Release 1.6 gave 66.50 at 64.
 
-Each staging bank is single-port. Beat ``n`` goes to bank ``n mod 2``, so a write and a
-read meet different banks in steady state. A gap of one cycle in the input moves the write
-into the bank of the next read. The write then wins, and the read takes the beat after the
-next, which lies in the other bank, and the next beat in the following cycle, when the
-write has moved on. The pair needs two free slots of the read-ahead buffer, since its data
-lands out of order. A gap in the input therefore costs the reads no cycle. When the buffer
-has fewer than two free slots the read waits a cycle instead, and the buffer then holds at
-least two beats ahead of the realigner. The older beat of a swapped pair still lands a
-cycle later than it would have without the conflict, so while the realigner takes beats as
-they land, a gap in the input costs it a cycle. A host with one fixed latency leaves no
-gap inside a packet within the bounds below, and its gaps between packets are absorbed.
-A host that holds each beat back at random in a fifth of the cycles, never past its
-fixed-latency time, missed the rate at 50 of the 63 latencies (66.07 to 66.33 cycles a
-packet), as release 1.5 did; the interface note therefore promises the rate for a host of
-one fixed latency (design review, row 77).
+Each staging bank is single-port. Beat ``n`` goes to bank ``n mod 2`` and, once read, to
+slot ``n mod 4`` of the read-ahead buffer. Each bank reads its own oldest beat as soon as
+that beat's slot is free, and the two banks can read in the same cycle. A gap in the input
+can put a write into the bank of a read. The write then wins, and the read goes in the next
+cycle, which that bank has free because its writes are at least two cycles apart. A read
+lands three cycles after it starts. The realigner takes beat ``n`` no sooner than four
+cycles after beat ``n - 4`` has left slot ``n mod 4``, so a read that waited a cycle still
+lands in time. The realigner therefore never waits for a beat that lay in its bank when its
+slot came free, whatever gaps the input has. A beat that arrives later enters its slot, or
+goes straight to the realigner, from the input register. So a host that offers beats
+earlier than a host of fixed latency, or whose latency differs from read to read, keeps the
+rate. The sweep runs two such hosts at every latency: one offers a beat as soon as ``L / 2``
+cycles after its reads and holds each later beat back at random in a fifth of the cycles,
+never past its fixed-latency time; the other draws each read's latency from ``max(1, L - 23)``
+to ``L``.
+
+Each buffer slot has its own fill mux, from the input register or its bank's read data, so
+a beat from the input register and a landing read no longer exclude each other. Two beats
+can leave the banks in one cycle, but the walker takes one returned slot a cycle, so the
+rest wait in a count. Beats enter the buffer only into free slots, so in any stretch of
+cycles at most four more beats leave the banks than there are cycles, and the count never
+exceeds four.
 
 Gather pieces
 ~~~~~~~~~~~~~
@@ -188,10 +194,10 @@ time when ``k`` is at most ``floor(s_k / 64)``, which holds for every read when 
 but the packet's last covers at least 64 bytes. With a first piece of 100 bytes, for
 example, the second read's first byte lies in beat 1, and the read is taken one cycle after
 the first. Each further read that shares the packet's first beat adds a cycle of
-effective latency, so a first piece of fewer than 64 bytes puts a packet into the 64- and
-66-cycle cases above and loses the rate at some latencies below 63 (32 and 4,064 bytes
-gave 66.50 at 63). A gather entry of length zero between two pieces costs the walker a
-load cycle, and 100, 0 and 3,996 bytes gave 66.50 at 62.
+effective latency, and a gather entry of length zero between two pieces costs the walker a
+load cycle. The promise excludes both. In run r34 the two cycles of margin above 63 covered
+them: 32 and 4,064 bytes, and 100, 0 and 3,996 bytes, kept 66.00 cycles a packet at every
+latency up to 63, where release 1.6 gave 66.50 at 63 and at 62.
 
 The walker reads a packet's gather entries into a queue of four as soon as it takes the
 packet's job, and at full rate the packet then waits many cycles for its reservation, so a
@@ -202,8 +208,8 @@ first, since intake needs two to three cycles a gather-entry request and, at six
 entries a message, all but a few of the 66 cycles a message; giving the walker's reads
 priority cost intake so many cycles that sixteen pieces of 256 bytes ran at 78 cycles a
 packet. An entry read that waits behind a write costs the walker two cycles. The promise
-therefore stops at four pieces. In run r30 eight pieces of 64 bytes kept the rate at every
-latency, and fifteen pieces of 64 bytes missed it from 58 cycles on (67.67 cycles a packet
+therefore stops at four pieces. In run r34 eight pieces of 64 bytes kept the rate at every
+latency, and fifteen pieces of 64 bytes missed it from 60 cycles on (67.67 cycles a packet
 at 63).
 
 The promise also needs ``rdreq_ready`` high while a packet's reads leave. A read held back
@@ -216,7 +222,7 @@ A payload beat must leave within 10 cycles of its acceptance when nothing conten
 path through the macros alone (input register, write, read, output register) takes four
 cycles before realignment, so the realigner reads from a read-ahead buffer of four beats
 that falls through when empty. A beat enters it straight from the input register when
-no older beat waits in the banks, and is still written to its bank.
+no older beat waits in its bank and its slot is free, and is still written to its bank.
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +616,10 @@ function:
      - 1
      - a new enable domain, the size that repair gave most of the design's gates
    * - ``INVx2``
-     - 4
+     - 6
      - inversions, QN to Q, inverted enables
    * - ``BUFx2``
-     - 2
+     - 4
      - repeaters on a long new net
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
@@ -637,12 +643,19 @@ function:
      - 1
      - holds every spare input low
 
-A cluster is 24 cells, 11.29 um of row or 3.05 um\ :sup:`2`, set as a block of four rows
+A cluster is 28 cells, 12.26 um of row or 3.31 um\ :sup:`2`, set as a block of four rows
 about 3 um wide around its point, with the tie in the middle, so that every cell starts
 within 2 um of the point. The clusters stand on a grid of 14 columns by 4 rows over the
-core, at a pitch of 30.0 x 26.05 um, so 56 clusters: 1,288 spares and 56 tie cells.
-Against about 64,000 placed cells that is 2.1% of the cells, and 171 um\ :sup:`2`, or 1.6%
+core, at a pitch of 30.0 x 26.05 um, so 56 clusters: 1,512 spares and 56 tie cells.
+Against about 64,500 placed cells that is 2.4% of the cells, and 185 um\ :sup:`2`, or 1.7%
 of the cell area and 0.4 points of the core's utilization.
+
+Up to release 1.6 a cluster held four inverters and two buffers. On the layout of the
+staging repair (run r34) the context table's M and AckReq bits came to stand together
+beside ``mig_req_q``, so release 1.2's and release 1.4's changes drew on the same few
+clusters: their hold loops took every inverter there, and the AckReq nets, longer than the
+40 um feed limit, found no free buffer for a repeater. Two more of each kind cover both
+changes on that layout.
 
 A cluster keeps off every macro's 2 um halo and off the pin-access strip that the
 floorplan keeps free up to 5.5 um beyond a macro's pin edge. A grid point whose cluster
@@ -712,7 +725,7 @@ if a spare lands more than 6 um from its grid point.
 Cost
 ~~~~
 
-The spares cost 171 um\ :sup:`2` of cells and 0.4 points of utilization. At the slow
+The spares cost 185 um\ :sup:`2` of cells and 0.4 points of utilization. At the slow
 corner their leakage is about 1.6% of the cells' (estimate, in proportion to area). The
 112 spare flops and 56 clock gates add 168 clock pins to the core tree, about 1% of its
 sinks. Their clock power at the workload is estimated at 0.2 mW, 0.2% of the block's,
@@ -730,7 +743,9 @@ spare of each kind against 40 um (45 um before release 1.5), and an assignment o
 of the registers that they would feed, every new net held within 40 um by repeaters from
 release 1.5 on, and of release 1.4's change after it. Release 1.2's registers are the
 ``fields[256]`` flops of the four contexts and ``mig_req_q`` and ``data_q[78]`` in the
-header builder. It fails when a kind is short, a distance is over its limit or a cell of
+header builder. The inverter of ``mig_req_q``'s QN feeds the gates of both ``data_q[78]``
+copies, and stands either within reach of both or beside one, its net to the other copy's
+gate then held within 40 um by repeaters. It fails when a kind is short, a distance is over its limit or a cell of
 the change finds no spare in reach. On a layout where a fix has used spares, it counts the
 used and free spares by kind and by cluster, fails on a used spare with an input still on
 a tie, and gives the reach and the assignment over the free spares as figures, not as
