@@ -19,7 +19,11 @@ worked cases through the section and added findings 64 to 72. For release 1.6 (t
 with packets of several gather pieces), findings 73 and 74 are the defect as found, 75 and
 80 came up while it was mended, and a reader who had no part in the repair had the
 requirements, the plan's section Rate, the interface note's promise, the RTL change and the
-rate sweep bench, worked cases through them and added findings 76 to 79. Each row gives the failing case, its severity, the fix now in
+rate sweep bench, worked cases through them and added findings 76 to 79. For release 1.7
+(the rate with hosts that offer payload early), finding 77 is mended, 81 came up while the
+repair was laid out, and a reader who had no part in the new staging reads had the plan's
+sections Rate and Latency, the interface note's promise and the RTL change, ran the unit
+alone against a model of the beat stream, and added findings 82 and 83. Each row gives the failing case, its severity, the fix now in
 the plan and the interface note, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
 
@@ -743,3 +747,27 @@ named by their ``+test`` argument.
      - ``reg_rst_n`` also passes a synchronizer into ``clk`` and holds the core side of the
        crossing.
      - the four-state reset check on the final netlist (runs r30 and r31)
+   * - 81
+     - On the layout of the staging repair (run r34) the spare check failed both changes.
+       The context table's M and AckReq bits stood together beside ``mig_req_q``, so both
+       changes drew on the same few clusters: the hold loops took every inverter there, and
+       the AckReq nets longer than 40 um found no free buffer for a repeater (30 of 35
+       cells). The two ``data_q[78]`` copies stood 39.7 um apart (Manhattan), so no cluster
+       lay within 40 um of both for the inverter of ``mig_req_q``'s QN.
+     - serious
+     - Six inverters and four buffers a cluster (28 cells). The inverter may stand beside
+       one header copy, its net to the other copy's gate held within 40 um by repeaters.
+     - the spare check in CI and at sign-off (runs r34 and r35)
+   * - 82
+     - Read with the beat before counted at the cycle in which a host of fixed latency
+       would have offered it, the host bound lets a host hold a beat while staging is
+       empty. A host that drew each read's latency from 1 to ``L`` and held beats at random
+       up to that cycle gave 66.53 cycles a packet at 61 (64 and 4,032 bytes, seed 3). The
+       block had issued every read that its 128 beats of staging allow, and the host held
+       beat 120 though its read was 60 cycles old.
+     - serious
+     - The interface note counts the cycle after the beat before from the edge that took
+       it. Under that bound the reader's hosts, one that holds a beat only until ``L``
+       after its reads among them, kept 66.00 in 4,536 phases (seeds 1 to 4).
+     - the reader's copy of the sweep bench; ``make rate-sweep`` (its varied host keeps the
+       bound, its early host goes beyond it)

@@ -446,9 +446,9 @@ Rate and latency
     payload beat at most ``L`` cycles after the last of the reads that hold its bytes was
     taken, or in the cycle after the beat before it if that is later. The count is the
     number of ``clk`` edges from the one that takes the read on ``rdreq_*`` to the one
-    that takes the beat on ``pld_*``. The beat before it is counted at its own latest
-    cycle, so a host may offer any beat sooner than a host of fixed latency ``L`` would,
-    and its latency may differ from read to read.
+    that takes the beat on ``pld_*``, and the cycle after the beat before it counts from
+    the edge that took that beat. Within this bound a host may offer any beat sooner, and
+    its latency may differ from read to read.
 
   A host of fixed latency ``L`` from 65 cycles on gives ``66 + (L - 65) / 2`` cycles a
   packet.

@@ -168,7 +168,12 @@ lands in time. The realigner therefore never waits for a beat that lay in its ba
 slot came free, whatever gaps the input has. A beat that arrives later enters its slot, or
 goes straight to the realigner, from the input register. So a host that offers beats
 earlier than a host of fixed latency, or whose latency differs from read to read, keeps the
-rate. The sweep runs two such hosts at every latency: one offers a beat as soon as ``L / 2``
+rate, as long as each beat comes at most ``L`` cycles after its reads or in the cycle after
+the beat before it was taken. The bound must count from the beat before as it was taken,
+not from the cycle in which a host of fixed latency would have offered it. A host that
+offers beats early gets its next reads early too, and a fixed-latency host given those
+reads would be streaming well behind them. Held back to that later time, a beat can leave
+staging empty, and no design of staging can fill the gap (finding 82). The sweep runs two such hosts at every latency: one offers a beat as soon as ``L / 2``
 cycles after its reads and holds each later beat back at random in a fifth of the cycles,
 never past its fixed-latency time; the other draws each read's latency from ``max(1, L - 23)``
 to ``L``.

@@ -368,3 +368,14 @@ reduced the same way.
      - 0 (gcell edges over the adjusted capacity, with free tracks)
      - 0 (router); DRC deck clean
      - 11,148.5 cells, 1,668 spares; die 44,911
+   * - r34, release 1.7's RTL: staging reads for early hosts; trial layouts and spare mix
+     - 9da16a2, 0aebfbf, 1fa3dd0
+     - bench 12 of 12 runs, rate sweep of 1,386 phases, reset check on RTL; trial layout to
+       GDS (spare check failed), then again from the spare stage with 28-cell clusters
+       (spare check passes); not signed off
+     - +40.1, then +15.5 (the flow's own timing at SS)
+     - 0
+     - +3.1, then +3.6 (the flow's, FF)
+     - not recorded
+     - 0 (router)
+     - synthesis 20,161.3 with macros; 1,892 spare and tie cells
