@@ -185,9 +185,9 @@ check-views:
 # RELEASED LAYOUT
 # A later metal fix edits the released layout as make rebuilds it, which must be the signed-off
 # DEF and netlist byte for byte. Their hashes are filled in here at each release, release
-# 1.6's from run r32's layout with its lockup latch move (run r33).
-RELEASE_DEF_SHA256 = 118e785c6c2ef5ce274554c6ab7907aa7966b7cfb4eae378c79850cab90660e5
-RELEASE_NETLIST_SHA256 = 73b555cac129f34f45dc79791339eb264184847259b364fd73691692899f5535
+# 1.7's from its recording run r35.
+RELEASE_DEF_SHA256 = be621350a19af223576e2c68318521031a0bc14ba5add3207a38d985d3906b13
+RELEASE_NETLIST_SHA256 = 0a2411328f89f4d0ef934fb31115a04af44d5a0c90e49f38069db2cca8afae63
 
 .PHONY: release-hashes
 release-hashes: $(FLOW_BUILD)/6_final.odb
