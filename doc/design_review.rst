@@ -771,3 +771,15 @@ named by their ``+test`` argument.
        after its reads among them, kept 66.00 in 4,536 phases (seeds 1 to 4).
      - the reader's copy of the sweep bench; ``make rate-sweep`` (its varied host keeps the
        bound, its early host goes beyond it)
+   * - 83
+     - Synthesis of the new staging put ``pld_tvalid`` into the credit count
+       (``leaving_backlog_q``) at -99.7 ps before layout, where release 1.6's worst
+       ``pld_tvalid`` path read -42.3 ps: the count adds both banks' reads after the accept
+       has masked them. The head's valid flag into the realigner went from +18.9 to -46.1 ps
+       through the 8-bit compare of the input beat with the head.
+     - minor
+     - None in the RTL. On the routed block ``pld_tvalid`` keeps +29.8 ps at SS, the worst
+       end is ``rdreq_ready``'s at +14.9 ps and the worst path between registers the gather
+       walker's at +22.5 ps (run r35). Forming the count for both values of the accept would
+       win back most of the input's loss.
+     - sign-off ``slack``; ``make port-slack`` (run r35)

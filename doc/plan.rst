@@ -1288,7 +1288,9 @@ against +53.2 ps for the read request outputs and +58.7 ps for the request input
 fix is the one the request queue already has. Staging's count is formed ahead for both
 values of accept, so that ``pld_tvalid`` only chooses between them. We do not make it in
 release 1.5, because the port keeps +47.5 ps, and it stays among the release's open
-items.
+items. From release 1.7 staging has no such count. ``pld_tvalid`` masks each bank's read
+decision and then reaches the credit count that sums both banks' reads, and keeps +29.8 ps
+at SS in run r35 (design review, finding 83).
 
 Failing paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

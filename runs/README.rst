@@ -6,7 +6,8 @@ record says otherwise. A record of each run that decided something is beside thi
 
 ``signoff.csv`` is generated: ``make signoff RECORD=1`` wrote it in run r20 (before that
 r14 and r10, and release 1.2's rows, now removed, in r17), and its ``caledonia_seg-eco``
-rows in run r23, both replaced in run r28 by release 1.5's and in run r32 by release 1.6's,
+rows in run r23, both replaced in run r28 by release 1.5's, in run r32 by release 1.6's and
+in run r35 by release 1.7's,
 and the sign-off's ``record``
 check compares every later whole run with it. The pictures up to r14 are the routed block
 as ``flow/picture.tcl`` draws it, reduced to 1,000 pixels wide. ``r16_eco_cells.png`` was
@@ -379,3 +380,13 @@ reduced the same way.
      - not recorded
      - 0 (router)
      - synthesis 20,161.3 with macros; 1,892 spare and tie cells
+   * - r35, release 1.7's recording run
+     - 1fa3dd0, documents to 031f166
+     - GDS, views, whole sign-off with recording: SIGNOFF PASS (29 passed, faults 23 of
+       23); own checks pass
+     - +14.9
+     - 0
+     - +3.6 (FF)
+     - 0 (239 gcell edges over the adjusted capacity, all with free tracks; r33 had 182)
+     - 0 (router); DRC deck clean
+     - 11,338.3 cells, 1,892 spares and ties; die 44,911
