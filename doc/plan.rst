@@ -169,14 +169,17 @@ slot came free, whatever gaps the input has. A beat that arrives later enters it
 goes straight to the realigner, from the input register. So a host that offers beats
 earlier than a host of fixed latency, or whose latency differs from read to read, keeps the
 rate, as long as each beat comes at most ``L`` cycles after its reads or in the cycle after
-the beat before it was taken. The bound must count from the beat before as it was taken,
-not from the cycle in which a host of fixed latency would have offered it. A host that
-offers beats early gets its next reads early too, and a fixed-latency host given those
-reads would be streaming well behind them. Held back to that later time, a beat can leave
-staging empty, and no design of staging can fill the gap (finding 82). The sweep runs two such hosts at every latency: one offers a beat as soon as ``L / 2``
-cycles after its reads and holds each later beat back at random in a fifth of the cycles,
-never past its fixed-latency time; the other draws each read's latency from ``max(1, L - 23)``
-to ``L``.
+the beat before it was taken. The sweep runs two such hosts at every latency. One offers a
+beat as soon as ``L / 2`` cycles after its reads and holds each later beat back at random
+in a fifth of the cycles, never past its fixed-latency time, which at times is later than
+the bound allows. The other draws each read's latency from ``max(1, L - 23)`` to ``L``.
+
+The bound must count from the beat before as it was taken, not from the cycle in which a
+host of fixed latency would have offered it. A host that offers beats early gets its next
+reads early too, and a host of fixed latency given those reads would be streaming well
+behind them. A beat held back to that later time can leave staging empty while every read
+that its 128 beats allow is already issued, and the output then idles (design review,
+finding 82).
 
 Each buffer slot has its own fill mux, from the input register or its bank's read data, so
 a beat from the input register and a landing read no longer exclude each other. Two beats
