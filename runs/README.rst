@@ -18,8 +18,8 @@ drawn by release 1.4's ``eco/picture.tcl`` and reduced to 1,000 pixels and 64 co
 spares that release 1.4's fix uses are crossed and the nets that it routed again drawn in
 yellow. ``r28_routed.png`` is the routed block of release 1.5 as ``flow/picture.tcl`` draws
 it (the layout of run r28 with its slew fix, the one that run r29 rebuilt), reduced the same
-way. ``r33_routed.png`` is the routed block of release 1.6 from run r33, drawn and
-reduced the same way.
+way. ``r33_routed.png`` is the routed block of release 1.6 from run r33, and
+``r36_routed.png`` that of release 1.7 from run r36, drawn and reduced the same way.
 
 .. list-table::
    :header-rows: 1
@@ -388,5 +388,16 @@ reduced the same way.
      - 0
      - +3.6 (FF)
      - 0 (239 gcell edges over the adjusted capacity, all with free tracks; r33 had 182)
+     - 0 (router); DRC deck clean
+     - 11,338.3 cells, 1,892 spares and ties; die 44,911
+   * - r36, release 1.7 from a clean checkout
+     - b287bac
+     - the flow, views, own checks, whole sign-off with the release bars and the lock
+       beside the checkout: SIGNOFF PASS (30 passed, lock 3 of 3, record 33 of 33, faults
+       23 of 23); own checks pass; DEF and netlist equal the recorded hashes
+     - +14.9
+     - 0
+     - +3.6 (FF)
+     - 0 (239 gcell edges over the adjusted capacity, all with free tracks)
      - 0 (router); DRC deck clean
      - 11,338.3 cells, 1,892 spares and ties; die 44,911
